@@ -1,0 +1,464 @@
+Interface of Tinsnips-LPC
+=========================
+
+Tinsnips-LPC (level ``lpc``) sits between the mesh stop and the DDR5 scheduler of one channel. The host writes and reads
+line pairs (two adjacent 64-byte lines, 128 B). The block stores a pair as one 64-byte access when it compresses, and as
+two plain 64-byte halves otherwise. This note gives what is seen at the ports and registers. It is complete enough to
+verify the block from, without its RTL.
+
+Conventions
+-----------
+
+- A transfer on a valid/ready channel happens at a rising edge of the channel's clock at which both are high. A sender
+  never drops valid, and never changes the payload, while valid is high and ready is low. A ready may be high without
+  valid.
+- Bytes are little-endian: byte ``i`` of a flit or access is bits ``[8i+7:8i]``. Flit ``k`` of a pair holds bytes
+  ``32k`` to ``32k+31``. Line 0 is flits 0 and 1, line 1 is flits 2 and 3.
+- Half ``h`` of a pair is bytes ``64h`` to ``64h+63``. An access address is ``{pair address, h}`` (32 bits).
+- Every output is driven from a register. No combinational path runs from an input to an output.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_mc``
+     - in
+     -
+     - 1.1 GHz memory clock (909 ps), reference of every budget
+   * - ``clk_scan``
+     - in
+     -
+     - 100 MHz scan shift clock, used only when ``test_mode`` is 1
+   * - ``div_sync``
+     - in
+     - clk_mc
+     - Divider-sync pulse of the chip, one clk_mc cycle high
+   * - ``rst_mc_n``, ``rst_dfi_n``, ``rst_cfg_n``
+     - in
+     - async
+     - Active-low resets of the clk_mc, clk_dfi and clk_cfg domains
+   * - ``host_req_valid``, ``host_req_ready``
+     - in, out
+     - clk_mc
+     - Request channel handshake
+   * - ``host_req_write``
+     - in
+     - clk_mc
+     - 1 for a write, 0 for a read
+   * - ``host_req_addr[30:0]``
+     - in
+     - clk_mc
+     - Pair address
+   * - ``host_req_tag[7:0]``
+     - in
+     - clk_mc
+     - Tag of a read, returned with its data (not used for writes)
+   * - ``host_wdata_valid``, ``host_wdata_ready``
+     - in, out
+     - clk_mc
+     - Write flit handshake
+   * - ``host_wdata[255:0]``
+     - in
+     - clk_mc
+     - Write flit
+   * - ``host_rdata_valid``, ``host_rdata_ready``
+     - out, in
+     - clk_mc
+     - Read-return handshake (ready is the mesh credit)
+   * - ``host_rdata[255:0]``, ``host_rdata_tag[7:0]``
+     - out
+     - clk_mc
+     - Read-return flit and its read's tag
+   * - ``sch_wr_valid``, ``sch_wr_ready``
+     - out, in
+     - clk_dfi
+     - Scheduler write handshake
+   * - ``sch_wr_addr[31:0]``, ``sch_wr_data[511:0]``, ``sch_wr_flag[7:0]``
+     - out
+     - clk_dfi
+     - Access address, data and encoding flag
+   * - ``sch_rd_cmd_valid``, ``sch_rd_cmd_ready``
+     - out, in
+     - clk_dfi
+     - Read command handshake
+   * - ``sch_rd_cmd_addr[31:0]``, ``sch_rd_cmd_id[5:0]``
+     - out
+     - clk_dfi
+     - Access address and read id
+   * - ``sch_rd_valid``
+     - in
+     - clk_dfi
+     - Read data valid (no ready)
+   * - ``sch_rd_data[511:0]``, ``sch_rd_flag[7:0]``, ``sch_rd_id[5:0]``
+     - in
+     - clk_dfi
+     - Returned access, its flag from the spare check bits, and the command's id
+   * - ``sch_dfi_phase``
+     - out
+     - clk_dfi
+     - Toggles every clk_dfi cycle, 0 in the first cycle after rst_dfi_n
+   * - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - clk_cfg
+     - Register request, held until acknowledged
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - clk_cfg
+     - Acknowledge, one cycle, with read data
+   * - ``reg_cfg_phase``
+     - out
+     - clk_cfg
+     - Toggles every clk_cfg cycle, 0 in the first cycle after rst_cfg_n
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan test: every register is clocked from clk_scan and the resets come straight from their ports
+   * - ``scan_en``
+     - in
+     - clk_scan
+     - 1 to shift, 0 to capture
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - clk_scan
+     - Sixteen scan chains
+
+Clocks
+------
+
+clk_dfi (550 MHz) and clk_cfg (275 MHz) are divided from clk_mc inside the block. Their rising edges fall on rising edges
+of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
+
+- ``div_sync`` is sampled at every rising edge of clk_mc. Let S be an edge at which it is sampled high. The dividers then
+  make S+2 a rising edge of clk_dfi and of clk_cfg, and clk_dfi rises every second and clk_cfg every fourth clk_mc edge
+  after it.
+- The dividers realign only by stretching a low phase. A clk_dfi cycle is never shorter than two clk_mc periods, and a
+  clk_cfg cycle never shorter than four. A realigning clk_dfi cycle lasts three clk_mc periods, and a realigning clk_cfg
+  cycle five to seven.
+- A pulse whose edge S+2 is already a rising edge of both clocks is in phase and changes nothing.
+- The chip must pulse ``div_sync`` at least once while ``rst_dfi_n`` is asserted at power-on (see Resets). The scheduler's
+  divider takes the same pulse, so the scheduler's clk_dfi edges are the block's.
+- A pulse out of phase while the clk_dfi domain is out of reset is an interface error. It still realigns the dividers,
+  and it sets ``STATUS.DIV_SYNC_ERROR``.
+- ``sch_dfi_phase`` and ``reg_cfg_phase`` let the neighbours check the phase at the boundary. The configuration ring
+  launches every register request on a clk_cfg edge of the block, and it can check that ``reg_cfg_phase`` changes at
+  each of them.
+
+Host interface
+--------------
+
+Requests
+~~~~~~~~
+
+A request carries a pair address and, for a read, a tag. Requests are taken in order, one per transfer. The order of
+acceptance at this port defines every ordering rule below. ``host_req_ready`` depends only on the space in the block's
+request buffer, never on the request presented. A request that waits for a resource (a staging slot for a write, an
+address-match entry or a forward for a read) holds up the requests behind it.
+
+Write flits
+~~~~~~~~~~~
+
+Each write takes exactly four flits, flit 0 first. The flits of successive writes follow the order of the write
+requests. A flit may be transferred before, with or after its write request. The block takes one flit per clk_mc cycle
+at most. Writes get no response.
+
+Read return
+~~~~~~~~~~~
+
+Each read returns exactly four flits, flit 0 first, each with the read's tag. The four flits of one read are presented
+before any flit of another read, and ``host_rdata_valid`` may drop between them. Reads return in any order, also reads of
+one pair. The block never interprets tags, so a tag may be reused at any time.
+
+``host_rdata_ready`` may stay low for any time (a mesh credit stall). The mesh must not make it depend on
+``host_req_ready`` or ``host_wdata_ready``.
+
+Scheduler interface
+-------------------
+
+Write accesses
+~~~~~~~~~~~~~~
+
+A compressed pair goes out as one access to half 0 of the pair. A pair that doesn't compress goes out as two plain
+accesses, half 0 and then half 1. ``sch_wr_flag`` carries the encoding (Access format below), which the ECC encoder
+stores in spare check bits. The block offers at most one access per clk_dfi cycle.
+
+Read commands and data
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read first fetches half 0. When the returned flag says compressed, the read is complete. Otherwise the block issues a
+command for half 1 with the same id. Ids are ``0`` to ``ADDRESS_MATCH_DEPTH - 1`` (48 entries in this build). The
+scheduler returns exactly one ``sch_rd_valid`` cycle for each accepted command, in any order, with that command's id and
+the flag written with the access. The block always takes returned data. Data with an id that has no outstanding command
+is dropped.
+
+Requirements on the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- It keeps accepted accesses and commands to one access address in acceptance order, so a read accepted after a write
+  to the same address returns that write's data.
+- It takes ``rst_dfi_n``. Its reset forgets every read command that it has accepted and not answered, and keeps every
+  write access that it has accepted. While ``rst_dfi_n`` is low, ``sch_wr_ready``, ``sch_rd_cmd_ready`` and
+  ``sch_rd_valid`` are low.
+- An access address that was never written returns flag 0.
+- We size the address match for a round trip of at most 40 ns from command acceptance to its data.
+
+Access format
+-------------
+
+Encodings
+~~~~~~~~~
+
+The compressor tests every encoding in parallel and picks the enabled one with the lowest id that fits. The ids run in
+order of size, so this is the smallest fitting encoding. Deltas are two's complement differences ``word[i] - word[0]``
+modulo the word width, and a delta fits when it lies in the signed range of its width. Word ``i`` of a size is
+``word[i]`` at bytes ``W*i`` to ``W*i+W-1`` of the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Name
+     - Word W
+     - Words
+     - Delta bits D
+     - Fits when
+     - Bytes used
+   * - 0
+     - plain
+     -
+     -
+     -
+     - always (two accesses)
+     - 2 x 64
+   * - 1
+     - zero
+     -
+     -
+     -
+     - every byte is 0
+     - 1
+   * - 2
+     - repeat
+     - 8
+     - 16
+     - 0
+     - every word equals word 0
+     - 9
+   * - 3
+     - base8-delta8
+     - 8
+     - 16
+     - 8
+     - every delta in -128..127
+     - 25
+   * - 4
+     - base2-delta4
+     - 2
+     - 64
+     - 4
+     - every delta in -8..7
+     - 35
+   * - 5
+     - base4-delta8
+     - 4
+     - 32
+     - 8
+     - every delta in -128..127
+     - 37
+   * - 6
+     - base8-delta16
+     - 8
+     - 16
+     - 16
+     - every delta in -32768..32767
+     - 41
+
+Ids 7 to 15 are not defined. A returned flag with an undefined id is taken as plain.
+
+Layout of a compressed access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Bits ``[7:0]`` are the header: the encoding id in bits ``[3:0]``, bits ``[7:4]`` zero.
+- The base, word 0 of W bytes, follows at bits ``[8W+7:8]`` (none for zero).
+- Delta ``i`` (``i`` from 0, delta 0 included) takes bits ``[8+8W+D*i+D-1 : 8+8W+D*i]``.
+- Every other bit is 0.
+
+Flag
+~~~~
+
+``flag[3:0]`` is the encoding id, 0 for both plain halves. ``flag[7:4]`` is 0. The read path reads the id from the flag
+and never from the header.
+
+Register port
+-------------
+
+A request is held (``reg_req`` high, fields stable) until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high for
+exactly one clk_cfg cycle for each request, and ``reg_rdata`` is valid in that cycle (0 for a write). The requester
+drops ``reg_req`` in the cycle after the ack. The block takes a new request only after it has seen ``reg_req`` low.
+Addresses are byte addresses of 32-bit registers. A write to a read-only or unmapped address is acknowledged and
+ignored, and an unmapped address reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 12 48
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0x0000_0001
+     - bit 0 COMPRESS_ENABLE (0: every pair plain). Bit 1 COUNTER_CLEAR: writing 1 clears every counter, reads 0
+   * - 0x04
+     - ENCODING_ENABLE
+     - RW
+     - 0x0000_007E
+     - bit ``k`` enables encoding id ``k`` (1 to 6), bits 0 and 7 to 31 read 0
+   * - 0x08
+     - STATUS
+     - RW1C
+     - 0
+     - bit 0 DIV_SYNC_ERROR, sticky, cleared by writing 1
+   * - 0x0C
+     - ID
+     - RO
+     - 0x4C50_01\ *dd*
+     - ``dd`` is ADDRESS_MATCH_DEPTH
+   * - 0x10
+     - WRITE_PAIRS
+     - RO
+     - 0
+     - write requests accepted
+   * - 0x14
+     - READ_PAIRS
+     - RO
+     - 0
+     - read requests accepted
+   * - 0x18
+     - FORWARDED_READS
+     - RO
+     - 0
+     - reads answered from staging
+   * - 0x1C
+     - SECOND_FETCHES
+     - RO
+     - 0
+     - half 1 commands accepted by the scheduler
+   * - 0x20
+     - PLAIN_PAIRS
+     - RO
+     - 0
+     - pairs sent as two plain halves
+   * - 0x24 + 4(k-1)
+     - ENCODED_PAIRS_k
+     - RO
+     - 0
+     - pairs sent with encoding id ``k``, for ``k`` = 1 to 6 (0x24 to 0x38)
+
+Counters are 32 bits and wrap. An event is counted at most three clk_cfg cycles after it happens at its port (a pair is
+counted as sent when it enters the compressed write buffer). Events during rst_cfg_n or in the cycle of a COUNTER_CLEAR
+write may be lost. A pair takes CONTROL and ENCODING_ENABLE as they are when it enters the compressor. A pair that enters
+it three or more clk_cfg cycles after a write's ack uses the new value.
+
+Ordering and collisions
+-----------------------
+
+A write W and a read R are "to one pair" when their pair addresses are equal. "Before" is acceptance order at the
+request port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - R after W to one pair
+     - R returns W's data (or a later write's that is accepted before R). While W is in staging, R is answered from
+       staging once W's four flits are in.
+   * - R before W to one pair
+     - R returns the data from before W, never a mix of W and older data. W is sent to the scheduler only after R's
+       last half has returned.
+   * - W1 before W2 to one pair
+     - The scheduler receives W1's accesses before W2's. A read after both returns W2.
+   * - W1, W2, then R, back to back
+     - R returns W2, even while W1 is still in staging.
+   * - R1 and R2 to one pair
+     - Both return the same data, if no write between them. Their order of return is free.
+   * - Two reads forwarded from one staging slot
+     - Both are answered from that slot. The slot is not reused before the last of them has read its data.
+   * - Requests to different pairs
+     - No ordering between them at the scheduler or in the read returns.
+   * - Request and flit in one cycle
+     - Both are taken. A flit may arrive before its request.
+   * - Read return and request in one cycle
+     - Independent.
+   * - Full staging (64 writes not yet accepted by the scheduler)
+     - The next write request waits at the head of the request buffer and ``host_req_ready`` drops when the buffer is
+       full.
+   * - All address-match entries busy
+     - A read that misses staging waits at the head of the request buffer.
+   * - Return queue full (64 pairs)
+     - Completed reads and forwards wait, then entries fill, then reads hold the request buffer. Writes behind a waiting
+       read wait too.
+   * - Scheduler stalls (``sch_wr_ready`` low)
+     - Staging fills and then write requests wait.
+
+Resets
+------
+
+Each reset is asserted asynchronously and synchronized in its own domain by three register stages, after which it acts
+as a synchronous reset. Call T the cycle of the domain clock in which the third stage first shows the reset.
+
+- The domain's ready and acknowledge outputs (``host_req_ready``, ``host_wdata_ready`` for clk_mc, ``reg_ack`` for
+  clk_cfg) go low one cycle before T and stay low until one cycle after the third stage releases. Valid outputs of the
+  domain go low at the latest one cycle after T.
+- A transfer at an edge where the ready is high is accepted and completed normally, or cleared by a reset of its
+  domain as a whole, never half taken.
+- Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
+  cycles. A shorter pulse may be missed, or may act as a full reset.
+- Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
+  least once at least 24 clk_mc cycles before ``rst_dfi_n`` and ``rst_cfg_n`` are released. The order of the releases is
+  free.
+- In test mode the resets go straight from their ports to the registers.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - rst_mc_n
+     - A channel reset. Every request, flit, staged write, read entry and queued return of clk_mc is dropped, and the host
+       gets no return for reads in flight. A write that the scheduler had not fully accepted may leave its pair with one
+       new half and one old half. The clk_dfi side finishes the write accesses and the read command that it already
+       holds, and keeps an outstanding mark for every id whose data has not returned. After the reset no read uses such an
+       id until its data has returned, and that data is dropped. The dividers run on.
+   * - rst_dfi_n
+     - The scheduler ports, the outstanding marks and ``sch_dfi_phase`` are cleared. Nothing is lost. Every write access
+       that the scheduler had not accepted is sent again, and every read command whose data had not returned is issued
+       again, each in its old order. Host traffic goes on into the buffers meanwhile.
+   * - rst_cfg_n
+     - Registers return to their reset values and counters to 0, while traffic goes on. Pairs already in the compressor
+       keep their encoding. ``reg_ack`` stays low and requests are ignored during the reset.
+
+Latency and throughput
+----------------------
+
+- Throughput is one pair every four clk_mc cycles in each direction at once, with both 32 B flit ports busy.
+- Write latency: from the clk_mc edge that transfers a pair's last flit (its request already accepted) to the first
+  clk_mc edge at which ``sch_wr_valid`` shows the pair's first access, at most 12 clk_mc cycles with the block otherwise
+  idle and ``sch_wr_ready`` high.
+- Second-fetch latency: from the clk_dfi edge at which a plain half 0 is returned to the first clk_dfi edge at which
+  ``sch_rd_cmd_valid`` shows its half-1 command, at most 6 clk_dfi cycles with ``sch_rd_cmd_ready`` high.

@@ -1,0 +1,24 @@
+// Static two-input clock mux built from kit cells.
+module lpc_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,   // 1 takes clk1
+  output logic clk_out
+);
+
+  logic select_n;
+
+  INVx2_ASAP7_75t_SL u_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_ao (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,144 @@
+// Clock root mux, clk_dfi and clk_cfg dividers with divider sync, and reset synchronizers.
+module lpc_clocking (
+  input  logic clk_mc,
+  input  logic clk_scan,
+  input  logic test_mode,
+  input  logic div_sync,
+  input  logic rst_mc_n,
+  input  logic rst_dfi_n,
+  input  logic rst_cfg_n,
+
+  output logic clk_root,        // clock of every clk_mc register
+  output logic clk_dfi,
+  output logic clk_cfg,
+
+  output logic mc_rst,          // synchronous resets, active high
+  output logic dfi_rst,
+  output logic cfg_rst,
+  output logic mc_hold,         // readies low, from one cycle before the reset until it ends
+  output logic dfi_hold,
+  output logic cfg_hold,
+
+  output logic dfi_edge,        // clk_mc: the next edge is a clk_dfi rising edge
+  output logic cfg_edge,        // clk_mc: the next edge is a clk_cfg rising edge
+  output logic sync_error,      // clk_mc: div_sync out of phase outside reset
+  output logic sch_dfi_phase
+);
+
+  // ROOT MUX
+  lpc_clock_mux u_root_mux (
+    .clk0   (clk_mc),
+    .clk1   (clk_scan),
+    .select (test_mode),
+    .clk_out(clk_root)
+  );
+
+  // DIVIDER SYNC INPUT
+  logic div_sync_q;
+
+  always_ff @(posedge clk_root) begin
+    div_sync_q <= div_sync;
+  end
+
+  // DIVIDE BY TWO
+  // The dividers have no reset, because a reset of clk_mc alone must not stop the divided clocks.
+  logic dfi_div_q;
+  logic dfi_div_next;
+
+  assign dfi_div_next = div_sync_q ? 1'b0 : ~dfi_div_q;
+
+  always_ff @(posedge clk_root) begin
+    dfi_div_q <= dfi_div_next;
+  end
+
+  // DIVIDE BY FOUR
+  // The reference count takes the phase of the pulse at once, and the clock count follows it only by
+  // waiting at the end of its low phase, so a clk_cfg cycle can grow but never shrink.
+  logic [1:0] cfg_reference_q;
+  logic [1:0] cfg_reference_next;
+  logic [1:0] cfg_count_q;
+  logic [1:0] cfg_count_next;
+  logic       cfg_div_q;
+
+  assign cfg_reference_next = div_sync_q ? 2'd3 : cfg_reference_q + 2'd1;
+  assign cfg_count_next = (cfg_count_q == 2'd3 && cfg_reference_next != 2'd0) ? 2'd3 : cfg_count_q + 2'd1;
+
+  always_ff @(posedge clk_root) begin
+    cfg_reference_q <= cfg_reference_next;
+    cfg_count_q <= cfg_count_next;
+    cfg_div_q <= ~cfg_count_next[1];
+  end
+
+  // EDGE FLAGS FOR CLK_MC LOGIC
+  assign dfi_edge = dfi_div_next & ~dfi_div_q;
+  assign cfg_edge = (cfg_count_q == 2'd3) && (cfg_reference_next == 2'd0);
+
+  // BYPASS MUXES
+  lpc_clock_mux u_dfi_mux (
+    .clk0   (dfi_div_q),
+    .clk1   (clk_root),
+    .select (test_mode),
+    .clk_out(clk_dfi)
+  );
+
+  lpc_clock_mux u_cfg_mux (
+    .clk0   (cfg_div_q),
+    .clk1   (clk_root),
+    .select (test_mode),
+    .clk_out(clk_cfg)
+  );
+
+  // RESET SYNCHRONIZERS
+  logic [2:0] mc_stage;
+  logic [2:0] dfi_stage;
+  logic [2:0] cfg_stage;
+  logic       mc_sync_n;
+  logic       dfi_sync_n;
+  logic       cfg_sync_n;
+
+  lpc_sync u_sync_mc (
+    .clk    (clk_root),
+    .d      (rst_mc_n),
+    .stage_q(mc_stage),
+    .q      (mc_sync_n)
+  );
+
+  lpc_sync u_sync_dfi (
+    .clk    (clk_dfi),
+    .d      (rst_dfi_n),
+    .stage_q(dfi_stage),
+    .q      (dfi_sync_n)
+  );
+
+  lpc_sync u_sync_cfg (
+    .clk    (clk_cfg),
+    .d      (rst_cfg_n),
+    .stage_q(cfg_stage),
+    .q      (cfg_sync_n)
+  );
+
+  // Test mode takes the reset ports directly, so that capture can control them.
+  assign mc_rst = test_mode ? ~rst_mc_n : ~mc_sync_n;
+  assign dfi_rst = test_mode ? ~rst_dfi_n : ~dfi_sync_n;
+  assign cfg_rst = test_mode ? ~rst_cfg_n : ~cfg_sync_n;
+
+  assign mc_hold = test_mode ? ~rst_mc_n : ~&mc_stage;
+  assign dfi_hold = test_mode ? ~rst_dfi_n : ~&dfi_stage;
+  assign cfg_hold = test_mode ? ~rst_cfg_n : ~&cfg_stage;
+
+  // DIVIDER SYNC CHECK
+  logic sync_in_phase;
+
+  assign sync_in_phase = dfi_div_q && (cfg_count_q == 2'd2) && (cfg_reference_q == 2'd2);
+  assign sync_error = div_sync_q && !sync_in_phase && !dfi_rst;
+
+  // CLK_DFI PHASE OUTPUT
+  always_ff @(posedge clk_dfi) begin
+    if (dfi_rst) begin
+      sch_dfi_phase <= 1'b0;
+    end else begin
+      sch_dfi_phase <= ~sch_dfi_phase;
+    end
+  end
+
+endmodule

@@ -18,7 +18,7 @@ Ports
      - Use
    * - ``test_mode``
      - input
-     - Static 1 in test. The root mux selects ``clk_scan`` and the bypass muxes pass the root clock to clk_dfi and
+     - Static 1 in test. The root mux selects ``clk_scan`` and the divider gates pass every root pulse to clk_dfi and
        clk_cfg, so every register runs on ``clk_scan``
    * - ``scan_en``
      - input

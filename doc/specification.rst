@@ -60,7 +60,7 @@ Data flow
    * - ``lpc_clocking``
      - all
      -
-     - Scan clock mux, dividers with divider sync, bypass muxes, reset synchronizers
+     - Scan clock mux, dividers with divider sync, divider clock gates, reset synchronizers
 
 The wrappers ``lpc_sram_64x256``, ``lpc_rf_64x64``, ``lpc_clock_gate``, ``lpc_clock_mux`` and ``lpc_sync`` hold every
 macro, clock gate, clock mux and synchronizer. The project carries its own simulation models of both macros, because
@@ -114,10 +114,14 @@ Structure
 ~~~~~~~~~
 
 ``clk_mc`` enters at the middle of the south edge and passes the root mux, which selects ``clk_scan`` in test mode. A
-trunk takes the root north to the inner corner of the L, where the dividers sit. clk_dfi and clk_cfg come from divider
-registers clocked by the root, through bypass muxes that select the root in test mode. Every clk_dfi sink lies near the
-notch edges, so the divider and mux delay (about 130 ps at SS) stands in for the distance that clk_mc still travels to
-the far corners of the L.
+trunk takes the root north to the inner corner of the L, where the dividers sit. clk_dfi and clk_cfg are the root clock
+with all but one pulse in two (or four) gated off, each by a clock gate that the divider state enables. Their rising
+edges are therefore root edges, and their trees start from a gate like any gated clk_mc branch. The gates' test enable
+takes ``test_mode``, so in test mode they pass every root pulse and the dividers are bypassed. A clock taken straight
+from a divider register was rejected, because it lags the root by a register delay in a zero-delay simulation, where
+its registers then sample clk_mc data of the same edge after it has changed. Every clk_dfi sink lies near the notch
+edges, close to the divider gates, so the trunk to the inner corner stands in for the distance that clk_mc still
+travels to the far corners of the L.
 
 Divider sync
 ~~~~~~~~~~~~
@@ -151,12 +155,12 @@ and must stay under 420 ps. The budget by segment at SS:
    * - Trunk to the inner corner
      -
      - 90 ps
-   * - Divider clock to output and bypass mux
+   * - Divider clock gate
      -
-     - 80 ps
-   * - Tree from the root or mux to the clock gates
+     - 50 ps
+   * - Tree from the root or divider gate to the clock gates
      - 200 ps
-     - 90 ps
+     - 120 ps
    * - Clock gate and leaf nets
      - 100 ps
      - 40 ps
@@ -178,14 +182,14 @@ Modes
      - Clocks
    * - ``func``
      - test_mode 0, scan_en 0
-     - clk_mc 909 ps, clk_dfi and clk_cfg generated on the bypass mux outputs
+     - clk_mc 909 ps, clk_dfi and clk_cfg generated on the divider gate outputs
    * - ``shift``
      - test_mode 1
      - clk_scan 10 ns on every register
 
 ``scan_en`` is left free in ``shift``, so the same mode times both the shift paths and the capture paths on clk_scan.
 Capture hold would otherwise go unchecked, and it is the case that differs most from ``func``, because the bypassed
-dividers move every clk_dfi sink early against the clk_mc sinks.
+dividers change the clock arrival of every clk_dfi sink against the clk_mc sinks.
 
 Resets
 ------

@@ -5,7 +5,7 @@ namespace eval ::scan {
   variable balance_limit 0.02
   variable lockup_master DLLx1_ASAP7_75t_L
   variable port_buffer_master BUFx2_ASAP7_75t_L
-  variable clock_roots {u_root_mux clk_mc u_dfi_mux clk_dfi u_cfg_mux clk_cfg}
+  variable clock_roots {u_root_mux clk_mc u_dfi_gate clk_dfi u_cfg_gate clk_cfg}
   variable sync_pattern {u_sync[A-Za-z0-9_]*}
   variable domain_of_net [dict create]
 

@@ -58,7 +58,6 @@ module lpc_clocking (
   logic [1:0] cfg_reference_next;
   logic [1:0] cfg_count_q;
   logic [1:0] cfg_count_next;
-  logic       cfg_div_q;
 
   assign cfg_reference_next = div_sync_q ? 2'd3 : cfg_reference_q + 2'd1;
   assign cfg_count_next = (cfg_count_q == 2'd3 && cfg_reference_next != 2'd0) ? 2'd3 : cfg_count_q + 2'd1;
@@ -66,26 +65,30 @@ module lpc_clocking (
   always_ff @(posedge clk_root) begin
     cfg_reference_q <= cfg_reference_next;
     cfg_count_q <= cfg_count_next;
-    cfg_div_q <= ~cfg_count_next[1];
   end
 
   // EDGE FLAGS FOR CLK_MC LOGIC
   assign dfi_edge = dfi_div_next & ~dfi_div_q;
   assign cfg_edge = (cfg_count_q == 2'd3) && (cfg_reference_next == 2'd0);
 
-  // BYPASS MUXES
-  lpc_clock_mux u_dfi_mux (
-    .clk0   (dfi_div_q),
-    .clk1   (clk_root),
-    .select (test_mode),
-    .clk_out(clk_dfi)
+  // DIVIDED CLOCKS
+  // Each divided clock is the root clock with all but one pulse in two (or four) gated off, so its rising
+  // edges are root edges and its tree starts from a gate like any gated clk_mc branch. A clock taken from a
+  // divider register would also lag the root by a register delay in zero-delay simulation, where its
+  // registers would then sample clk_mc data of the same edge after it has changed. The test enable passes
+  // every root pulse in test mode, which bypasses the dividers.
+  lpc_clock_gate u_dfi_gate (
+    .clk        (clk_root),
+    .enable     (dfi_edge),
+    .test_enable(test_mode),
+    .gated_clk  (clk_dfi)
   );
 
-  lpc_clock_mux u_cfg_mux (
-    .clk0   (cfg_div_q),
-    .clk1   (clk_root),
-    .select (test_mode),
-    .clk_out(clk_cfg)
+  lpc_clock_gate u_cfg_gate (
+    .clk        (clk_root),
+    .enable     (cfg_edge),
+    .test_enable(test_mode),
+    .gated_clk  (clk_cfg)
   );
 
   // RESET SYNCHRONIZERS

@@ -630,8 +630,8 @@ def check_chains(design, masters, components):
             if name == "PIN":
                 root = pin
                 break
-            found = [clock for mux, clock in (("u_root_mux", "clk_mc"), ("u_dfi_mux", "clk_dfi"),
-                                              ("u_cfg_mux", "clk_cfg")) if re.search(rf"(^|[./]){mux}[./]", name)]
+            found = [clock for mux, clock in (("u_root_mux", "clk_mc"), ("u_dfi_gate", "clk_dfi"),
+                                              ("u_cfg_gate", "clk_cfg")) if re.search(rf"(^|[./]){mux}[./]", name)]
             if found:
                 root = found[0]
                 break

@@ -144,6 +144,8 @@ of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
 - A pulse whose edge S+2 is already a rising edge of both clocks is in phase and changes nothing.
 - The chip must pulse ``div_sync`` at least once while ``rst_dfi_n`` is asserted at power-on (see Resets). The scheduler's
   divider takes the same pulse, so the scheduler's clk_dfi edges are the block's.
+- While the clk_dfi domain is in reset, a pulse loads the /4 divider directly, so the clk_cfg cycle around it may be
+  short. This is the power-on case.
 - A pulse out of phase while the clk_dfi domain is out of reset is an interface error. It still realigns the dividers,
   and it sets ``STATUS.DIV_SYNC_ERROR``.
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` let the neighbours check the phase at the boundary. The configuration ring
@@ -416,18 +418,19 @@ Resets
 ------
 
 Each reset is asserted asynchronously and synchronized in its own domain by three register stages, after which it acts
-as a synchronous reset. Call T the cycle of the domain clock in which the third stage first shows the reset.
+as a synchronous reset. Let E1 be the edge of the domain clock at which the first stage samples the port low.
 
-- The domain's ready and acknowledge outputs (``host_req_ready``, ``host_wdata_ready`` for clk_mc, ``reg_ack`` for
-  clk_cfg) go low one cycle before T and stay low until one cycle after the third stage releases. Valid outputs of the
-  domain go low at the latest one cycle after T.
+- The domain's ready and acknowledge outputs (``host_req_ready`` and ``host_wdata_ready`` for clk_mc, ``reg_ack`` for
+  clk_cfg) are low from E3 on, and the domain is cleared at E4, so no transfer is taken at the clearing edge. Valid
+  outputs of the domain are low at the latest one cycle after E4.
+- After the first stage samples the port high at an edge E1', the domain runs from E4', and its readies may rise at E4'.
 - A transfer at an edge where the ready is high is accepted and completed normally, or cleared by a reset of its
   domain as a whole, never half taken.
 - Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
   cycles. A shorter pulse may be missed, or may act as a full reset.
 - Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
-  least once at least 24 clk_mc cycles before ``rst_dfi_n`` and ``rst_cfg_n`` are released. The order of the releases is
-  free.
+  least once, 8 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
+  and ``rst_cfg_n`` are released. The order of the releases is free.
 - In test mode the resets go straight from their ports to the registers.
 
 Reset of one domain alone

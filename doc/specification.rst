@@ -129,8 +129,10 @@ Divider sync
 The /2 divider goes low in the cycle after a sampled ``div_sync`` pulse, so a pulse out of phase stretches one low phase
 by a clk_mc period. The /4 divider keeps a reference count that takes the pulse's phase at once. Its clock count waits
 at the end of its low phase until the reference count reaches it, so a clk_cfg cycle can grow to seven clk_mc periods
-but never shrink below four. No clk_cfg cycle is then shorter than the register port's 2.0 ns input delay needs. The
-dividers have no functional reset, because a clk_mc reset alone must not stop clk_dfi and clk_cfg.
+but never shrink below four. No clk_cfg cycle is then shorter than the register port's 2.0 ns input delay needs. A
+pulse while the clk_dfi domain is in reset, as at power-on, loads the clock count directly. That gives the count a value
+from an unknown start too, which stretching alone never would. The dividers have no functional reset, because a clk_mc
+reset alone must not stop clk_dfi and clk_cfg.
 
 Units see the divider state as two clk_mc flags, ``dfi_edge`` and ``cfg_edge``, high in a clk_mc cycle that ends with a
 rising edge of clk_dfi or clk_cfg. The units hand data between the domains on these flags. Every path among clk_mc,
@@ -195,9 +197,9 @@ Resets
 ------
 
 Each domain's reset is synchronized by three register stages in its own domain and then acts as a synchronous reset,
-because the kit's scan flops have no asynchronous reset. A domain's ready outputs are held low from the first stage's
-assertion, one cycle before the domain clears, until the third stage has released. The interface note gives the
-minimum lengths and what each reset alone does. The design behind them:
+because the kit's scan flops have no asynchronous reset. A domain's ready outputs follow the second and third stages,
+so they are low in the cycle whose closing edge clears the domain and rise only once it runs again. The first stage
+feeds nothing but the second. The interface note gives the minimum lengths and what each reset alone does. The design behind them:
 
 - rst_mc_n alone clears every clk_mc buffer, entry and counter. The clk_dfi port registers are not reset by it. They
   finish the accesses and the command that they hold, with an orphan mark, so that their acceptance is not reported

@@ -1,6 +1,6 @@
 // Line-pair compression controller between the mesh stop and the DDR5 scheduler of one channel.
 module lpc #(
-  parameter int ADDRESS_MATCH_DEPTH = 48
+  parameter int ADDRESS_MATCH_DEPTH = 32
 ) (
   // CLOCKS, SYNC AND RESETS
   input  logic         clk_mc,

@@ -53,14 +53,23 @@ module lpc_clocking (
 
   // DIVIDE BY FOUR
   // The reference count takes the phase of the pulse at once, and the clock count follows it only by
-  // waiting at the end of its low phase, so a clk_cfg cycle can grow but never shrink.
+  // waiting at the end of its low phase, so a clk_cfg cycle can grow but never shrink. A pulse while clk_dfi
+  // is in reset (power-on) loads the clock count directly, which also gives it a value from an unknown start.
   logic [1:0] cfg_reference_q;
   logic [1:0] cfg_reference_next;
   logic [1:0] cfg_count_q;
   logic [1:0] cfg_count_next;
 
   assign cfg_reference_next = div_sync_q ? 2'd3 : cfg_reference_q + 2'd1;
-  assign cfg_count_next = (cfg_count_q == 2'd3 && cfg_reference_next != 2'd0) ? 2'd3 : cfg_count_q + 2'd1;
+  always_comb begin
+    if (div_sync_q && dfi_rst) begin
+      cfg_count_next = 2'd3;
+    end else if (cfg_count_q == 2'd3 && cfg_reference_next != 2'd0) begin
+      cfg_count_next = 2'd3;
+    end else begin
+      cfg_count_next = cfg_count_q + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk_root) begin
     cfg_reference_q <= cfg_reference_next;
@@ -125,9 +134,10 @@ module lpc_clocking (
   assign dfi_rst = test_mode ? ~rst_dfi_n : ~dfi_sync_n;
   assign cfg_rst = test_mode ? ~rst_cfg_n : ~cfg_sync_n;
 
-  assign mc_hold = test_mode ? ~rst_mc_n : ~&mc_stage;
-  assign dfi_hold = test_mode ? ~rst_dfi_n : ~&dfi_stage;
-  assign cfg_hold = test_mode ? ~rst_cfg_n : ~&cfg_stage;
+  // Readies follow the second and third stages, never the first, which may still be settling.
+  assign mc_hold = test_mode ? ~rst_mc_n : ~&mc_stage[2:1];
+  assign dfi_hold = test_mode ? ~rst_dfi_n : ~&dfi_stage[2:1];
+  assign cfg_hold = test_mode ? ~rst_cfg_n : ~&cfg_stage[2:1];
 
   // DIVIDER SYNC CHECK
   logic sync_in_phase;

@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+# SETTINGS
+DESIGN_NAME ?= lpc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+FUNC_SDC ?= constraints/lpc_func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FINAL_DEF ?= $(FLOW_DIR)/final.def
+FINAL_GDS ?= $(FLOW_DIR)/final.gds
+VIEWS_DIR ?= build/views
+VIEW_FILES ?= $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+MACRO_COUNT := 16
+
+SIGNOFF_CONFIG := signoff/lpc.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff/lpc
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+CI_DIR ?= build/ci
+CHECK_DIR ?= $(CI_DIR)
+REPORT_DIR ?= build/reports
+FLOORPLAN_SETTINGS ?= $(wildcard flow/*.tcl)
+
+# Mutants join the checks once the testbench passes, and coverage at RTL freeze.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+include $(wildcard tools/*.mk)
+include $(wildcard model/murphi/model.mk)
+
+.PHONY: rtl-check bench route signoff views model ci clean
+.PHONY: model-reference ci-signoff ci-flow ci-place-log ci-equiv ci-early ci-floorplan signoff-run slvt-share floorplan-final
+
+# RTL AND TESTBENCH
+rtl-check:
+	$(SIGNOFF) --only lock,design --out build/signoff-rtl
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/signoff-bench
+
+model: model-reference
+
+model-reference:
+	python3 model/test_lpc_model.py
+
+# LAYOUT
+route: $(FINAL_DEF) $(FINAL_GDS)
+
+views: $(VIEW_FILES)
+
+# SIGN-OFF
+# Every step runs, and the target fails when any of them has failed.
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(REPORT_DIR)/path_groups.txt \
+  slvt-share xcheck scan-shift floorplan-final
+
+signoff: route
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
+
+slvt-share: $(FINAL_DEF)
+	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	  --chains $(FLOW_DIR)/scan_chains.txt
+
+# CONTINUOUS INTEGRATION
+# The checks after placement read what the placement left and never start it again, so a failed placement is
+# counted once in each of them.
+CI_STEPS = ci-signoff ci-flow ci-place-log ci-equiv ci-early ci-floorplan
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+ci-signoff:
+	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
+
+ci-flow: place place-report
+
+ci-place-log:
+	python3 scripts/check_place_log.py --macros $(MACRO_COUNT) \
+	  --report $(CHECK_DIR)/place_func.log --report $(CHECK_DIR)/place_shift.log \
+	  $(SYNTH_DIR)/synth.log $(FLOW_DIR)/floorplan.log $(FLOW_DIR)/place.log
+
+ci-equiv:
+	test -f $(PLACE_DB)
+	$(MAKE) --no-print-directory -o $(PLACE_DB) equiv
+
+ci-early:
+	test -f $(FLOW_DIR)/place.def
+	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/signoff-early
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	  --chains $(FLOW_DIR)/scan_chains.txt
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CI_DIR) $(REPORT_DIR) $(VIEWS_DIR) build/signoff build/signoff-rtl \
+	  build/signoff-bench build/scan build/checks

@@ -1,0 +1,216 @@
+Floorplan
+=========
+
+The block is one flat ASAP7 layout in the shape of an L. Its die is the bounding box of the L, and the north-east
+quarter of the box is a notch that the scheduler fills. The notch has no rows, a hard placement blockage and a routing
+blockage on every layer, so no cell, wire or strap of the block enters it. The LEF abstract gives the L with the notch
+as an OVERLAP obstruction.
+
+The floorplan is written by ``flow/floorplan.tcl`` with its parts in ``flow/macros.tcl``, ``flow/pins.tcl`` and
+``flow/pdn.tcl``. Every macro and port is found by name in the netlist, and the scripts stop if one has no place.
+
+Outline
+-------
+
+The size of the box is one variable of ``flow/floorplan.tcl``. We start from 290 x 290 um and set the final size at
+RTL freeze, from the cell area after hold repair, for 53% utilization of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Die
+     - 290 x 290 um
+     - Starting size
+   * - Core
+     - 285.93 x 285.66 um
+     - 2 um margin, snapped to the 0.054 um site and 0.27 um row
+   * - Inner corner
+     - (144.99, 144.99) um
+     - Middle of the die, on the site and row grid
+   * - Core area of the L
+     - 61,255 um2
+     - Core less the notch
+   * - Macros
+     - 22,254 um2
+     - 14 x 33.25 x 46.8 um plus 2 x 8.36 x 28 um
+   * - Cells at 53%
+     - 10,210 um2
+     - 0.53 x 61,255 um2 less the macros, taps included
+
+For a square box of side s the core side is about s - 4.1 um, and the L holds three quarters of the core. The side
+that gives 53% for a cell area A is then about 4.1 + sqrt((22,254 + A) / 0.3975) um.
+
+The first netlist of the full RTL (71,278 cells, 20,464 registers) has 11,300 um2 of cells after synthesis and
+13,520 um2 after the scan swap, placement and repair, taps included. In the 290 um box that is 58% of the L before
+the clock tree and hold repair. With about 1,000 um2 more for the tree and the hold buffers on the SRAM inputs, the
+formula gives a side of 310 um. A trial placement in a 310 um box came to 51% of the L.
+
+Macros
+------
+
+Data flows west to east through the north-west arm on the way in, and from the notch south edge back through the
+south-west quadrant on the way out. The macros stand against the outer edges that carry no pins (north, east and the
+ends of the south edge), so that the elbow of the L stays open for the traffic between the arms.
+
+Every signal pin of both macros lies on the left edge on M4, so R0 faces the pins west and MY faces them east. No
+other orientation is used. Macros stand flush with a core edge, back to back with a macro that is, or in a facing
+pair, and every pin edge faces another pin edge or a core edge across a channel of at least 20 um. After the 2 um row
+halos that leaves 16 um rows, which get taps (the least is 18 um, and the script stops below it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Macros
+     - Arrangement
+   * - North-west, write path
+     - ``u_staging`` banks 0 to 3, ``u_cwb`` low and high
+     - Two rows against the north edge. Staging banks 0 and 2 (MY) face banks 1 and 3 (R0) across a channel. The write
+       buffer column (MY) stands back to back with banks 1 and 3 and faces the notch west edge across 23 um
+   * - South-west, return path
+     - ``u_return_queue`` banks 0 to 3
+     - Two rows against the south edge, banks 0 and 2 (MY) facing banks 1 and 3 (R0), 20 um clear of the west edge so
+       that the read return registers sit by their pins
+   * - South-east, read arrival
+     - ``u_reassembly`` banks 0 to 3
+     - The south-east corner, bits 255:0 in the west column (MY) and bits 511:256 in the east column (R0), first half
+       below and second half above
+   * - South-east, inner corner
+     - ``u_read_seq`` state 0 and 1
+     - A facing pair just east of the inner corner, below a 20 um band for the command and read data port registers
+
+The macro table of each run is in ``build/flow/reports/floorplan_macros.txt``.
+
+Pins
+----
+
+Each group of ports is spread evenly over its own segment. Pins alternate between two layers, each snapped to its
+own tracks: M4 and M6 on the vertical edges, M5 and M7 on the horizontal edges. Pins on the notch edges stand 0.128 um
+outside the notch, inside the die, because the pin placer takes a pin that touches a blockage for a blocked one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Segments, south to north or west to east
+   * - West
+     - 566
+     - Read return (266) on 6 to 123 um, requests (42) on 125 to 147 um, write flits (258) on 149 to 192 um, below the
+       staging banks
+   * - Notch west
+     - 554
+     - Write control (42) by the inner corner, then data bits 511:256 beside ``u_cwb`` high and bits 255:0 beside
+       ``u_cwb`` low
+   * - Notch south
+     - 568
+     - Read commands (40) by the inner corner, then ``sch_dfi_phase``, valid, id and flag (16), then read data (512)
+       over the reassembly banks
+   * - South
+     - 124
+     - Register port and ``reg_cfg_phase`` (84) west of the middle, clocks, ``div_sync`` and resets (6) at the middle,
+       test pins (34) east of it
+
+The densest segment is the write flits, at 6 pins a um, which leaves a pitch of 0.34 um between pins of one layer.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the logic and the macros, sparse straps on
+M7 that join M6 to M8 (both run horizontally), and a mesh on M8 and M9. The macros' supply pins are M4 stripes, which
+the M5 straps cross. M9 holds the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - Horizontal
+     - 0.018 um
+     - Every row
+   * - M5
+     - Vertical
+     - 0.120 um
+     - 5.4 um
+   * - M6
+     - Horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - Vertical
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - Horizontal
+     - 1.6 um
+     - 12.5 um
+   * - M9
+     - Vertical
+     - 1.6 um
+     - 12.5 um
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um, because
+the default arrays break the kit's cut spacing there. Straps stop 0.45 um short of the notch edges, so that the
+scheduler pins keep their tracks, and the two rows below the notch are left out so that the top rail of the
+south-east arm still meets its straps.
+
+We size the grid for the write path, the densest region for power, and use it over the whole L. The write path holds
+six of the 4 mW macros and the compressor in its 145 x 145 um quadrant, about 2 W/mm2 against 1.4 W/mm2 for the L.
+
+- A macro draws 6.3 mA through its M4 stripes, and the drop concentrates there. With M5 and M6 straps every 10.8 um
+  the estimate below read about twice the VDD drop and 1.6 times the VSS drop of the 5.4 um pitch, so the finer
+  pitch stands.
+- The rails carry a row's current to the M5 straps. A row draws 0.77 uA a um at 2 W/mm2, so the rails drop well
+  under a millivolt between straps.
+- The straps take about 6% of the M5 tracks, 13% of M6 and 6% of M7.
+- M8 and M9 carry power only, so their straps are wide and close. Each supply has 13% of each layer.
+
+Bump assumption
+~~~~~~~~~~~~~~~
+
+The chip's bumps land on the block's M9. Each supply has bumps on a 50 um square grid, and the VDD and VSS grids are
+offset by 25 um in x and in y, so that neighbouring bumps alternate. Each bump is given to the drop analysis as its
+pad footprint, a 16 x 16 um square on the M9 straps of its net, which covers at least one strap of that net. One
+bump then feeds 2,500 um2 of its supply, about 7 mA at the write path's density.
+
+The grid is judged by the sign-off drop analysis with these sources, against 3% a rail. ``make ir`` gives a first
+estimate on the placed design with the same sources, 4 mW on each 64x256 macro and 1 mW on each 64x64 macro. It read
+0.8% on VDD and 1.7% on VSS, worst at the staging banks by the west edge, where the VSS bumps lie furthest away. The
+logic in that estimate has the timer's default activity, 7 mW against the 30 mW of the plan, and no clock tree, so
+the figure is low. The macro power is the specification's assumption, since the SRAM views give leakage only.
+
+First placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Row area
+     - Cells
+     - Macros
+     - Row use
+   * - North-west
+     - 10,305 um2
+     - 4,180 um2
+     - 9,337 um2
+     - 41%
+   * - South-west
+     - 13,196 um2
+     - 4,830 um2
+     - 6,224 um2
+     - 37%
+   * - South-east
+     - 12,657 um2
+     - 4,510 um2
+     - 6,693 um2
+     - 36%
+
+The placer pulls most of the staging directory into the south-west quadrant, toward the read sequencer that looks
+it up, and the densest 5 um bin is 71% full. ``make density`` writes this table, the area of each unit by region and a density map.

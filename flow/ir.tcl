@@ -1,0 +1,48 @@
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+source $flow_dir/libraries.tcl
+read_db $results/place.odb
+read_sdc $::env(SDC_FILE)
+source $flow_dir/rc.tcl
+estimate_parasitics -placement
+
+# POWER
+# This is a first estimate from the placed design, before the clock tree and
+# with the timer's default activity. The macros take the power that the
+# specification assumes, since their views give leakage only.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power 4.0e-3 }
+        fakeregfile_64x64 { set_pdnsim_inst_power -inst [$inst getName] -power 1.0e-3 }
+    }
+}
+report_power > $reports/ir_power.txt
+
+# BUMPS
+# Each supply has bumps on a 50 um grid, the VDD and VSS grids 25 um apart in
+# x and y. A bump lands as a 16 um square on the M9 straps of its net.
+set supply 0.63
+set bump_pitch 50.0
+set bump_pad 16.0
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch_box $box }
+}
+
+foreach {net offset} {VDD 0.0 VSS 25.0} {
+    set sources [open $results/ir_$net.vsrc w]
+    for {set x [expr {$offset + $bump_pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$offset + $bump_pitch / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
+            if {$x * $dbu >= [$notch_box xMin] && $y * $dbu >= [$notch_box yMin]} continue
+            puts $sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $supply]
+        }
+    }
+    close $sources
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+    analyze_power_grid -net $net -vsrc $results/ir_$net.vsrc -voltage_file $reports/ir_$net.csv
+}

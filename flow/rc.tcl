@@ -1,0 +1,6 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the power grid analysis.
+# These are the values of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

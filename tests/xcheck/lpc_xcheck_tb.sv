@@ -118,12 +118,21 @@ module lpc_xcheck_tb;
   initial begin
     skip_div_sync = $test$plusargs("skip_div_sync");
     repeat (DIV_SYNC_CYCLE) @(posedge clk_mc);
+    // The first pulse gives the /2 divider a value, and with it clk_dfi and its reset. Only the second finds
+    // clk_dfi in reset and loads the /4 divider. Hardware starts with some value in every divider register, so
+    // one pulse is enough there.
     if (!skip_div_sync) begin
       div_sync <= 1'b1;
       @(posedge clk_mc);
       div_sync <= 1'b0;
     end
-    repeat (RESET_CYCLES - DIV_SYNC_CYCLE - 1) @(posedge clk_mc);
+    repeat (16) @(posedge clk_mc);
+    if (!skip_div_sync) begin
+      div_sync <= 1'b1;
+      @(posedge clk_mc);
+      div_sync <= 1'b0;
+    end
+    repeat (RESET_CYCLES - DIV_SYNC_CYCLE - 18) @(posedge clk_mc);
     rst_mc_n <= 1'b1;
     rst_dfi_n <= 1'b1;
     rst_cfg_n <= 1'b1;

@@ -144,11 +144,13 @@ sources.VSS = [
   ["M9", 154.052, 42.000], ["M9", 154.052, 46.000], ["M9", 154.052, 50.000], ["M9", 154.052, 54.000], ["M9", 154.052, 58.000],
   ["M9", 204.052, 42.000], ["M9", 204.052, 46.000], ["M9", 204.052, 50.000], ["M9", 204.052, 54.000], ["M9", 204.052, 58.000],
   ["M9", 254.052, 42.000], ["M9", 254.052, 46.000], ["M9", 254.052, 50.000], ["M9", 254.052, 54.000], ["M9", 254.052, 58.000],
+  ["M9", 304.052, 42.000], ["M9", 304.052, 46.000], ["M9", 304.052, 50.000], ["M9", 304.052, 54.000], ["M9", 304.052, 58.000],
   ["M9", 54.052, 92.000], ["M9", 54.052, 96.000], ["M9", 54.052, 100.000], ["M9", 54.052, 104.000], ["M9", 54.052, 108.000],
   ["M9", 104.052, 92.000], ["M9", 104.052, 96.000], ["M9", 104.052, 100.000], ["M9", 104.052, 104.000], ["M9", 104.052, 108.000],
   ["M9", 154.052, 92.000], ["M9", 154.052, 96.000], ["M9", 154.052, 100.000], ["M9", 154.052, 104.000], ["M9", 154.052, 108.000],
   ["M9", 204.052, 92.000], ["M9", 204.052, 96.000], ["M9", 204.052, 100.000], ["M9", 204.052, 104.000], ["M9", 204.052, 108.000],
   ["M9", 254.052, 92.000], ["M9", 254.052, 96.000], ["M9", 254.052, 100.000], ["M9", 254.052, 104.000], ["M9", 254.052, 108.000],
+  ["M9", 304.052, 92.000], ["M9", 304.052, 96.000], ["M9", 304.052, 100.000], ["M9", 304.052, 104.000], ["M9", 304.052, 108.000],
   ["M9", 54.052, 142.000], ["M9", 54.052, 146.000], ["M9", 54.052, 150.000], ["M9", 54.052, 154.000], ["M9", 54.052, 158.000],
   ["M9", 104.052, 142.000], ["M9", 104.052, 146.000], ["M9", 104.052, 150.000], ["M9", 104.052, 154.000], ["M9", 104.052, 158.000],
   ["M9", 54.052, 192.000], ["M9", 54.052, 196.000], ["M9", 54.052, 200.000], ["M9", 54.052, 204.000], ["M9", 54.052, 208.000],

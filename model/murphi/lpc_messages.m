@@ -14,8 +14,8 @@ const
   MC_RESET_COUNT : 1;
 
 -- PROTOCOL BUGS
--- Each one brings back a rule that the design review rejected. They are all
--- false for the specified protocol, and the bug target of model.mk sets one.
+-- Each one brings back a rejected rule. All are false for the specified
+-- protocol, and the bug target of model.mk sets one.
   BUG_FORWARD_BIT : false;            -- one forward-pending bit a slot instead of a count
   BUG_CLOSE_AT_ACCEPT : false;        -- fetch closes when its second-half command is accepted
   BUG_OUTSTANDING_AT_ACCEPT : false;  -- outstanding bit set at acceptance, not at port load
@@ -183,7 +183,7 @@ end;
 function older_staged(s : slot_t) : boolean;
 begin
   return exists t : slot_t do
-    t != s & slots[t].state = SLOT_STAGED & slots[t].pair = slots[s].pair & slots[t].write < slots[s].write
+    t != s & slots[t].state = SLOT_STAGED & slots[t].write < slots[s].write
   endexists;
 end;
 
@@ -463,8 +463,8 @@ ruleset r : read_t do
   endrule;
 endruleset;
 
--- Release checks every entry of the pair, and keeps writes of one pair in
--- acceptance order.
+-- Writes are released in acceptance order, each once no open entry holds its
+-- pair.
 ruleset s : slot_t do
   rule "write released toward the compressor"
     slots[s].state = SLOT_STAGED & slots[s].filled &
@@ -757,6 +757,15 @@ invariant "a slot with a pending forward is neither freed nor reused"
   forall r : read_t do
     reads[r].state = READ_FORWARD ->
       (slots[reads[r].slot].state != SLOT_FREE & slots[reads[r].slot].write = reads[r].slot_write)
+  endforall;
+
+invariant "no entry opens for a pair behind a staged write of that pair"
+  forall s : slot_t do
+    forall i : id_t do
+      (slots[s].state = SLOT_STAGED & entry_open(i) & entries[i].pair = slots[s].pair &
+       !isundefined(reads[entries[i].read].expected)) ->
+        reads[entries[i].read].expected < slots[s].write
+    endforall
   endforall;
 
 invariant "an entry belongs to exactly one live read"

@@ -363,9 +363,8 @@ begin
 end;
 
 -- ONE CLK_MC EDGE
--- Every decision reads the registers as they were before the edge, kept in
--- the old_ copies, so the order of the blocks below does not matter except
--- where a comment says so.
+-- Decisions read the registers as they were before the edge (the old_
+-- copies), as the flops of the design do.
 procedure clock_edge(
   forward_done : forward_choice_t;
   write_ready : boolean;
@@ -396,7 +395,6 @@ var
   w : word_t;
   high : word_t;
   s : slot_t;
-  oldest : write_t;
   r : read_t;
   picked : boolean;
   found : boolean;
@@ -487,7 +485,7 @@ begin
       endif;
     endif;
 
-    -- port registers load on acceptance or when empty; clk_mc holds its
+    -- port registers load on acceptance or when empty, and clk_mc holds its
     -- valids low while either domain is in reset
     if !write_port.valid | write_taken then
       if cwb_sent < cwb_count & mc_open & dfi_open then
@@ -740,21 +738,18 @@ begin
       endif;
     endfor;
 
-    -- write release, oldest eligible write first, after every entry of its
-    -- pair has closed and every older write of the pair has gone
+    -- write release in acceptance order, the head waiting until no open
+    -- entry holds its pair
     picked := false;
     for t : slot_t do
-      if old_slots[t].state = SLOT_STAGED & old_slots[t].filled &
-         !(exists i : id_t do entry_open(old_entries[i]) & old_entries[i].pair = old_slots[t].pair endexists) &
+      if old_slots[t].state = SLOT_STAGED &
          !(exists u : slot_t do
-             old_slots[u].state = SLOT_STAGED & old_slots[u].pair = old_slots[t].pair &
-             old_slots[u].write < old_slots[t].write
-           endexists) then
-        if !picked | old_slots[t].write < oldest then
-          picked := true;
-          oldest := old_slots[t].write;
-          s := t;
-        endif;
+             old_slots[u].state = SLOT_STAGED & old_slots[u].write < old_slots[t].write
+           endexists) &
+         old_slots[t].filled &
+         !(exists i : id_t do entry_open(old_entries[i]) & old_entries[i].pair = old_slots[t].pair endexists) then
+        picked := true;
+        s := t;
       endif;
     endfor;
     if picked then
@@ -955,6 +950,15 @@ invariant "a slot with a pending forward is neither freed nor reused"
   forall r : read_t do
     reads[r].state = READ_FORWARD ->
       (slots[reads[r].slot].state != SLOT_FREE & slots[reads[r].slot].write = reads[r].slot_write)
+  endforall;
+
+invariant "no entry opens for a pair behind a staged write of that pair"
+  forall s : slot_t do
+    forall i : id_t do
+      (slots[s].state = SLOT_STAGED & entry_open(entries[i]) & entries[i].pair = slots[s].pair &
+       !isundefined(reads[entries[i].read].expected)) ->
+        reads[entries[i].read].expected < slots[s].write
+    endforall
   endforall;
 
 invariant "an entry belongs to exactly one live read"

@@ -194,7 +194,7 @@ Read commands and data
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A read first fetches half 0. When the returned flag says compressed, the read is complete. Otherwise the block issues a
-command for half 1 with the same id. Ids are ``0`` to ``ADDRESS_MATCH_DEPTH - 1`` (48 entries in this build). The
+command for half 1 with the same id. Ids are ``0`` to ``ADDRESS_MATCH_DEPTH - 1`` (32 entries in this build, so ids 0 to 31). The
 scheduler returns exactly one ``sch_rd_valid`` cycle for each accepted command, in any order, with that command's id and
 the flag written with the access. The block always takes returned data. Data with an id that has no outstanding command
 is dropped.
@@ -334,7 +334,7 @@ ignored, and an unmapped address reads 0.
      - ID
      - RO
      - 0x4C50_01\ *dd*
-     - ``dd`` is ADDRESS_MATCH_DEPTH
+     - ``dd`` is ADDRESS_MATCH_DEPTH, 0x20 in this build
    * - 0x10
      - WRITE_PAIRS
      - RO

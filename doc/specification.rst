@@ -106,6 +106,14 @@ was written (Ordering model). The rules are:
   and cleared by the returned data for that id or by rst_dfi_n. No entry is allocated while its bit is set, and data for
   an id that is not outstanding is dropped. Setting the bit only at acceptance would let a command that waits in the
   port register through rst_mc_n share its id with a new read.
+- A slot is not freed at an edge where a directory hit counts a forward from it.
+- An id is allocated only when its outstanding bit is clear and no returned data for it is still in the read-data port
+  register or the decode stage. Otherwise an old read's data, returning after rst_mc_n, would land in the new entry.
+- Every write acceptance reaches clk_mc, also when rst_dfi_n clears the port at the next edge. The write buffer rewinds
+  only to its oldest access not accepted, so each access reaches the scheduler exactly once.
+- After rst_dfi_n an entry issues its command again only once the clear has ended and every earlier returned access has
+  reached the entry state. Returned data in the decode stage wins over the reissue of its entry.
+- An acceptance at an edge where clk_mc is being cleared counts as orphan and is not reported.
 
 Clocks
 ------

@@ -421,8 +421,9 @@ Each reset is asserted asynchronously and synchronized in its own domain by thre
 as a synchronous reset. Let E1 be the edge of the domain clock at which the first stage samples the port low.
 
 - The domain's ready and acknowledge outputs (``host_req_ready`` and ``host_wdata_ready`` for clk_mc, ``reg_ack`` for
-  clk_cfg) are low from E3 on, and the domain is cleared at E4, so no transfer is taken at the clearing edge. Valid
-  outputs of the domain are low at the latest one cycle after E4.
+  clk_cfg) are low from E3 on, and the domain is cleared at E4, so no transfer is taken at the clearing edge.
+  ``sch_wr_valid`` and ``sch_rd_cmd_valid`` are low from E3 of ``rst_dfi_n`` on, and the host valid outputs at the
+  latest one cycle after E4 of ``rst_mc_n``.
 - After the first stage samples the port high at an edge E1', the domain runs from E4', and its readies may rise at E4'.
 - A transfer at an edge where the ready is high is accepted and completed normally, or cleared by a reset of its
   domain as a whole, never half taken.

@@ -29,7 +29,7 @@ named by their plusargs (Verification).
      - high
      - A registered ready input loses or repeats a flit or a command
      - A ready input drives its output register's load enable and skid select directly
-     - Bench ``test=ready_patterns``
+     - Bench ``test=ready``
    * - R4
      - medium
      - Two live slots of one pair, and a read answered from the older

@@ -30,8 +30,8 @@ module lpc_cwb (
   localparam int ENTRIES = 64;
 
   // INPUT REGISTER
-  // Pairs arrive at least four cycles apart, so the register is free before the next one. The
-  // next access to write has a register of its own, so that the bank and port inputs see no select.
+  // Pairs arrive at least four cycles apart. The next access to write has a register of its own, so
+  // that the bank and port inputs see no select.
   logic         pair_first;           // access 0 still to be written
   logic         pair_second;          // access 1 still to be written
   logic         pair_plain;
@@ -108,7 +108,10 @@ module lpc_cwb (
   logic       accept_event;
   logic       feed;
 
-  assign write_now = dfi_edge && pair_pending && !rst;
+  // Accesses are written in clk_dfi edge cycles. A realigning clk_dfi cycle of three clk_mc periods
+  // can leave one access of a plain pair unwritten when the next pair arrives, so that access is then
+  // written at once in place of the bank read, and the port skips one edge.
+  assign write_now = (dfi_edge || pair_take) && pair_pending && !rst;
   assign accept_next = accept_pointer + 7'(accept_event);
 
   always_ff @(posedge clk) begin
@@ -192,7 +195,7 @@ module lpc_cwb (
   logic [511:0] feed_data;
 
   assign feed_open = !rst && !dfi_hold && !skid_valid;
-  assign read_now = !dfi_edge && feed_open && send_pointer != write_pointer;
+  assign read_now = !dfi_edge && !write_now && feed_open && send_pointer != write_pointer;
   assign bypass = dfi_edge && feed_open && send_pointer == write_pointer && pair_pending;
   assign feed = (dfi_edge && feed_open && read_ready) || bypass;
 
@@ -279,7 +282,8 @@ module lpc_cwb (
   // PORT REGISTERS (CLK_DFI)
   // sch_wr_ready goes straight to the load enables of the output and skid registers. These
   // registers take no clk_mc reset, and each access carries an orphan mark from a clk_mc reset on,
-  // so that its acceptance is not reported to the new clk_mc state.
+  // so that its acceptance is not reported to the new clk_mc state. An acceptance at an edge where
+  // clk_mc is cleared is not reported either.
   logic        output_load;
   logic        output_fill;
   logic        skid_fill;
@@ -332,13 +336,24 @@ module lpc_cwb (
 
   always_ff @(posedge clk_dfi) begin
     if (dfi_rst) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= sch_wr_valid && sch_wr_ready && !output_orphan && !rst;
+    end
+  end
+
+  // The valid drops with dfi_hold, one edge before the clear, so that no access is taken at the
+  // clearing edge, whose acceptance would be lost. The accesses dropped here are sent again.
+  always_ff @(posedge clk_dfi) begin
+    if (dfi_rst) begin
       sch_wr_valid <= 1'b0;
       skid_valid <= 1'b0;
       output_orphan <= 1'b0;
       skid_orphan <= 1'b0;
-      accepted <= 1'b0;
+    end else if (dfi_hold) begin
+      sch_wr_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      accepted <= sch_wr_valid && sch_wr_ready && !output_orphan && !rst;
       if (output_load) begin
         sch_wr_valid <= skid_valid || feed;
         output_orphan <= skid_valid && (skid_orphan || rst);

@@ -67,6 +67,7 @@ module lpc_read_seq #(
   // CLK_DFI REGISTERS READ BY CLK_MC
   logic [63:0] outstanding;
   logic        skid_valid;
+  logic [5:0]  skid_id;
   logic        data_valid_q;
   logic [5:0]  data_id_q;
   logic [3:0]  data_flag_q;
@@ -75,18 +76,24 @@ module lpc_read_seq #(
   // ALLOCATION
   // The free id is chosen a cycle ahead, so the miss handshake sees only registers. An id whose
   // outstanding bit is set stays out of use, which keeps the data of a command held through
-  // rst_mc_n away from a new read.
-  logic       allocate;
-  logic [5:0] allocate_id;
-  logic       free_found;
-  logic [5:0] free_index;
+  // rst_mc_n away from a new read. The same holds for a held command that waits in the skid,
+  // whose bit is not yet set, and for data that waits in the read data port register, whose bit
+  // is already clear.
+  logic             allocate;
+  logic [5:0]       allocate_id;
+  logic             free_found;
+  logic [5:0]       free_index;
+  logic [DEPTH-1:0] data_pending;
+  logic [DEPTH-1:0] skid_pending;
 
   assign allocate = miss_valid && miss_ready;
+  assign data_pending = data_valid_q ? DEPTH'(64'd1 << data_id_q) : '0;
+  assign skid_pending = skid_valid ? DEPTH'(64'd1 << skid_id) : '0;
 
   lpc_read_seq_arbiter #(
     .WIDTH(DEPTH)
   ) u_free_pick (
-    .request(~entry_valid_next & ~outstanding[DEPTH-1:0]),
+    .request(~entry_valid_next & ~outstanding[DEPTH-1:0] & ~data_pending & ~skid_pending),
     .start  (6'd0),
     .found  (free_found),
     .index  (free_index)
@@ -479,13 +486,18 @@ module lpc_read_seq #(
     skid_data <= command_data;
   end
 
-  // A command held through rst_mc_n is marked orphan, so that its acceptance is not reported.
+  // A command held through rst_mc_n is marked orphan, so that its acceptance is not reported. The
+  // valid drops with dfi_hold, one edge before the clear, so that no command is taken at the
+  // clearing edge. The entries issue the dropped commands again.
   always_ff @(posedge clk_dfi) begin
     if (dfi_rst) begin
       sch_rd_cmd_valid <= 1'b0;
       skid_valid <= 1'b0;
       port_orphan <= 1'b0;
       skid_orphan <= 1'b0;
+    end else if (dfi_hold) begin
+      sch_rd_cmd_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (port_load) begin
       sch_rd_cmd_valid <= skid_valid || command_take;
       port_orphan <= skid_valid && (skid_orphan || rst);
@@ -503,6 +515,7 @@ module lpc_read_seq #(
 
   assign sch_rd_cmd_addr = port_data[37:6];
   assign sch_rd_cmd_id = port_data[5:0];
+  assign skid_id = skid_data[5:0];
 
   always_ff @(posedge clk_dfi) begin
     if (dfi_rst) begin
@@ -515,11 +528,17 @@ module lpc_read_seq #(
   assign event_second_fetch = second_accepted_q && dfi_edge_q;
 
   // OUTSTANDING IDS
+  // A bit is set when its command enters the port register, from the stage or from the skid. The
+  // scheduler cannot have seen a command that waits in the skid, so data with its id is dropped.
   logic [63:0] outstanding_set;
   logic [63:0] outstanding_clear;
   logic        data_expected;
+  logic        port_enter;
+  logic [5:0]  port_enter_id;
 
-  assign outstanding_set = command_take ? (64'd1 << command_id) & ENTRY_MASK : 64'd0;
+  assign port_enter = port_load && (skid_valid || command_take) && !dfi_hold;
+  assign port_enter_id = skid_valid ? skid_id : command_id;
+  assign outstanding_set = port_enter ? (64'd1 << port_enter_id) & ENTRY_MASK : 64'd0;
   assign data_expected = sch_rd_valid && outstanding[sch_rd_id];
   assign outstanding_clear = data_expected ? 64'd1 << sch_rd_id : 64'd0;
 

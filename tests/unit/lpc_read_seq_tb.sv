@@ -72,7 +72,7 @@ module lpc_read_seq_tb;
 
   assign rst = !mc_sync_n;
   assign dfi_rst = !dfi_sync_n;
-  assign dfi_hold = !(&dfi_stage);
+  assign dfi_hold = !(&dfi_stage[2:1]);
 
   // DUT
   logic          miss_valid = 1'b0;
@@ -182,6 +182,8 @@ module lpc_read_seq_tb;
   int reissue_checked = 0;
   int orphan_seconds = 0;
   int rewind_fills = 0;
+  int data_overlaps = 0;
+  logic id_plain_first [64];
 
   task automatic fail(string text);
     $error("%s", text);
@@ -277,8 +279,20 @@ module lpc_read_seq_tb;
     end
     release_addr <= pair_address[$urandom_range(PAIRS - 1)];
 
-    // miss handshake
+    // miss handshake; an id is allocated only with its outstanding bit clear and no data for it in
+    // the read data port register
+    if (!rst && miss_valid && !miss_ready && u_read_seq.data_valid_q && u_read_seq.data_id_q == 6'd0 &&
+        !u_read_seq.entry_valid_next[0] && u_read_seq.free_index == 6'd0) begin
+      data_overlaps++;
+    end
     if (!rst && miss_valid && miss_ready) begin
+      if (u_read_seq.outstanding[u_read_seq.allocate_id]) begin
+        fail($sformatf("id %0d allocated with its outstanding bit set", u_read_seq.allocate_id));
+      end
+      if (u_read_seq.data_valid_q && u_read_seq.data_id_q == u_read_seq.allocate_id) begin
+        fail($sformatf("id %0d allocated while its data is in the read data port register", u_read_seq.allocate_id));
+      end
+      id_plain_first[u_read_seq.allocate_id] = 1'b0;
       index = pair_index(miss_addr);
       tag_pair[miss_tag] = index;
       pair_open[index]++;
@@ -351,13 +365,20 @@ module lpc_read_seq_tb;
   command_t   pending [$];
   logic       id_pending [64];
   int         id_pair [64];
-  logic       id_plain_first [64];
   int         first_seen [64];
   logic [5:0] returned_id;
   logic       returned_pending = 1'b0;
   command_t   reissue [$];
   logic       scheduler_live = 1'b1;
   logic       mc_reset_seen = 1'b0;
+  logic       hold_seen = 1'b0;
+  logic       drop_valid = 1'b0;
+  command_t   drop_command;
+  int         return_dfi = 0;
+  int         accept_dfi = 0;
+  logic       mc_clear_seen = 1'b0;
+  logic       second_reportable = 1'b0;
+  int         seconds_in_clear = 0;
 
   initial begin
     for (int id = 0; id < 64; id++) begin
@@ -372,7 +393,29 @@ module lpc_read_seq_tb;
     command_t command;
     int index;
 
-    if (rst_dfi_n && sch_rd_cmd_valid && sch_rd_cmd_ready) begin
+    // The valid drops at the edge that first sees dfi_hold. A command dropped there without
+    // acceptance is issued again after the reset.
+    if (hold_seen && sch_rd_cmd_valid) begin
+      fail("sch_rd_cmd_valid high after an edge that saw dfi_hold");
+    end
+    if (dfi_hold && !hold_seen && sch_rd_cmd_valid && !(scheduler_live && sch_rd_cmd_ready)) begin
+      drop_valid = 1'b1;
+      drop_command.id = sch_rd_cmd_id;
+      drop_command.address = sch_rd_cmd_addr;
+      drop_command.due = 0;
+    end
+    hold_seen = dfi_hold;
+
+    // A half 1 acceptance is reported unless clk_mc is cleared at that edge or was cleared at an
+    // edge while the command waited.
+    if (scheduler_live && sch_rd_cmd_valid && sch_rd_cmd_ready && sch_rd_cmd_addr[0]) begin
+      second_reportable = !mc_clear_seen && !rst;
+      seconds_in_clear += int'(rst);
+    end
+    mc_clear_seen = mc_clear_seen || rst;
+
+    if (scheduler_live && sch_rd_cmd_valid && sch_rd_cmd_ready) begin
+      accept_dfi = dfi_cycle;
       command.id = sch_rd_cmd_id;
       command.address = sch_rd_cmd_addr;
       command.due = dfi_cycle + $urandom_range(latency_most, latency_least);
@@ -385,6 +428,9 @@ module lpc_read_seq_tb;
       end
       if (sch_rd_cmd_addr[0] && !(id_plain_first[sch_rd_cmd_id] && id_pair[sch_rd_cmd_id] == index)) begin
         fail($sformatf("half 1 command for id %0d without a plain half 0 before it", sch_rd_cmd_id));
+      end
+      if (!sch_rd_cmd_addr[0] && id_plain_first[sch_rd_cmd_id]) begin
+        fail($sformatf("half 0 command for id %0d whose plain half 0 has returned", sch_rd_cmd_id));
       end
       if (sch_rd_cmd_addr[0]) begin
         second_accepted++;
@@ -402,6 +448,7 @@ module lpc_read_seq_tb;
     end
 
     if (scheduler_live && returned_pending && sch_rd_valid) begin
+      return_dfi = dfi_cycle;
       for (int entry = 0; entry < pending.size(); entry++) begin
         if (pending[entry].id == returned_id) begin
           index = pair_index(pending[entry].address[31:1]);
@@ -452,7 +499,7 @@ module lpc_read_seq_tb;
     if (dfi_edge_now) begin
       sch_rd_valid <= 1'b0;
       returned_pending = 1'b0;
-      sch_rd_cmd_ready <= rst_dfi_n && $urandom_range(99) < ready_percent;
+      sch_rd_cmd_ready <= scheduler_live && $urandom_range(99) < ready_percent;
       if (scheduler_live) begin
         choice = -1;
         for (int entry = 0; entry < pending.size(); entry++) begin
@@ -474,9 +521,13 @@ module lpc_read_seq_tb;
           end
           returned_pending = 1'b1;
         end else if (rst_dfi_n && $urandom_range(99) < bogus_percent) begin
-          // data for an id with no outstanding command, which must be dropped
+          // data for an id with no outstanding command, which must be dropped, often for the one
+          // whose command waits in the skid and is not yet seen by the scheduler
           bogus = 6'($urandom_range(63));
-          if (!u_read_seq.outstanding[bogus] && !id_pending[bogus]) begin
+          if (u_read_seq.skid_valid && $urandom_range(1) == 0) begin
+            bogus = u_read_seq.skid_data[5:0];
+          end
+          if (!id_pending[bogus] && !(sch_rd_cmd_valid && sch_rd_cmd_id == bogus)) begin
             sch_rd_valid <= 1'b1;
             sch_rd_id <= bogus;
             sch_rd_data <= random_half();
@@ -490,20 +541,21 @@ module lpc_read_seq_tb;
 
   // The scheduler takes rst_dfi_n at once and forgets its unanswered commands. The commands that
   // must come again are every unanswered one and the one in the port, in their old order. With
-  // late set, the scheduler answers until the clk_dfi logic is cleared, as the ordering model lets
-  // it, which is later than the interface allows. Data returned at that edge must win over the
-  // rewind.
+  // late set, the scheduler accepts and answers until the clk_dfi logic is cleared, as the ordering
+  // model lets it, which is later than the interface allows. Data returned at that edge must win
+  // over the rewind.
   task automatic pulse_dfi_reset(int length, logic late);
     command_t command;
     @(negedge clk);
     rst_dfi_n = 1'b0;
-    sch_rd_cmd_ready = 1'b0;
+    drop_valid = 1'b0;
     if (late) begin
       for (int wait_edges = 0; wait_edges < 8 && !dfi_rst; wait_edges++) begin
         @(posedge clk_dfi);
         #0.1;
       end
     end else begin
+      sch_rd_cmd_ready = 1'b0;
       sch_rd_valid = 1'b0;
       scheduler_live = 1'b0;
       repeat (2) @(posedge clk_dfi);
@@ -516,6 +568,8 @@ module lpc_read_seq_tb;
       command.address = sch_rd_cmd_addr;
       command.due = 0;
       reissue.push_back(command);
+    end else if (drop_valid) begin
+      reissue.push_back(drop_command);
     end
     pending.delete();
     for (int id = 0; id < 64; id++) begin
@@ -562,9 +616,125 @@ module lpc_read_seq_tb;
     reissue.delete();
   endtask
 
+  // One read driven straight onto the miss port, held until taken.
+  task automatic single_read(int index);
+    @(negedge clk);
+    miss_addr = pair_address[index];
+    miss_tag = next_tag;
+    tag_busy[next_tag] = 1'b1;
+    next_tag = next_tag + 8'd1;
+    miss_valid = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 400 && !(miss_valid && miss_ready); wait_cycles++) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic wait_accepted(int count_before);
+    for (int wait_cycles = 0; wait_cycles < 400 && commands_accepted == count_before; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (commands_accepted == count_before) begin
+      fail("command not accepted");
+    end
+  endtask
+
+  // Read R1 takes id 0 and its half-0 command waits in the port through rst_mc_n. After the reset
+  // the old command is accepted, and read R2 arrives at a chosen clk_mc cycle around the return of
+  // the old data.
+  task automatic orphan_data_allocation(int offset);
+    int accepted_before;
+    stretch_enable = 1'b0;
+    miss_percent = 0;
+    ready_percent = 0;
+    latency_least = 6;
+    latency_most = 6;
+    single_read(0);
+    for (int wait_cycles = 0; wait_cycles < 100 && !sch_rd_cmd_valid; wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (sch_rd_cmd_id != 6'd0) begin
+      fail($sformatf("first read after an empty state took id %0d", sch_rd_cmd_id));
+    end
+    pulse_mc_reset(10);
+    run(6);
+    accepted_before = commands_accepted;
+    ready_percent = 100;
+    wait_accepted(accepted_before);
+    repeat (6 + offset) @(posedge clk);
+    single_read(1);
+    drain();
+  endtask
+
+  // Read R of a plain pair. rst_dfi_n falls in the clk_dfi cycle that begins shift cycles after the
+  // edge that returns half 0. Shifts -1 to -3 return the data at the first to third synchronizer
+  // edge, from a scheduler whose own reset lags.
+  int return_delay = 0;
+
+  task automatic data_then_dfi_reset(int shift);
+    int accepted_before;
+    int return_edge;
+    stretch_enable = 1'b0;
+    miss_percent = 0;
+    ready_percent = 100;
+    latency_least = 6;
+    latency_most = 6;
+    accepted_before = commands_accepted;
+    single_read(0);
+    wait_accepted(accepted_before);
+    return_edge = accept_dfi + return_delay;
+    while (dfi_cycle < return_edge + shift) begin
+      @(posedge clk_dfi);
+    end
+    pulse_dfi_reset(8, 1'b1);
+    run(200);
+    drain();
+  endtask
+
+  // A half-1 command waits in the port while rst_mc_n is asserted, and the scheduler raises its
+  // ready a chosen number of clk_mc cycles after the assertion.
+  task automatic second_in_mc_reset(int offset);
+    int accepted_before;
+    int events_held;
+    int seconds_held;
+    stretch_enable = 1'b0;
+    miss_percent = 0;
+    ready_percent = 100;
+    latency_least = 10;
+    latency_most = 10;
+    accepted_before = commands_accepted;
+    single_read(0);
+    wait_accepted(accepted_before);
+    ready_percent = 0;
+    for (int wait_cycles = 0; wait_cycles < 200 && !(sch_rd_cmd_valid && sch_rd_cmd_addr[0]); wait_cycles++) begin
+      @(posedge clk);
+    end
+    if (!(sch_rd_cmd_valid && sch_rd_cmd_addr[0])) begin
+      fail("no half 1 command in the port");
+    end
+    events_held = second_events;
+    seconds_held = second_accepted;
+    mc_clear_seen = 1'b0;
+    fork
+      pulse_mc_reset(10);
+      begin
+        repeat (offset) @(negedge clk);
+        ready_percent = 100;
+      end
+    join
+    run(60);
+    if (second_accepted != seconds_held + 1) begin
+      fail("half 1 command held through rst_mc_n was not accepted once");
+    end else if (second_events != events_held + int'(second_reportable)) begin
+      fail($sformatf("half 1 acceptance %0s reported", second_reportable ? "not" : "wrongly"));
+    end
+    drain();
+  endtask
+
   // SEQUENCE
   int events_before;
   int seconds_before;
+  int fills_before;
 
   initial begin
     run(40);
@@ -691,6 +861,37 @@ module lpc_read_seq_tb;
     if (second_events - events_before != second_accepted - seconds_before - orphan_seconds) begin
       fail("second-fetch events do not match the half 1 commands accepted outside rst_mc_n");
     end
+
+    // an id is not allocated while the data of a command held through rst_mc_n is on its way in
+    for (int offset = 0; offset < 12; offset++) begin
+      orphan_data_allocation(offset);
+    end
+    $display("%0d cycles with a read waiting while old data for id 0 was in the port register", data_overlaps);
+    if (data_overlaps == 0) begin
+      fail("no read waited while old data was in the read data port register");
+    end
+
+    // half 0 returned just before or inside rst_dfi_n is taken once and never fetched again
+    single_read(0);
+    drain();
+    return_delay = return_dfi - accept_dfi;
+    fills_before = rewind_fills;
+    for (int shift = -3; shift <= 3; shift++) begin
+      data_then_dfi_reset(shift);
+    end
+    if (rewind_fills == fills_before) begin
+      fail("no half 0 reached its entry during rst_dfi_n");
+    end
+
+    // a half 1 acceptance at each clk_dfi edge around rst_mc_n
+    for (int offset = 0; offset < 18; offset++) begin
+      second_in_mc_reset(offset);
+    end
+    $display("%0d half 1 acceptances at a clk_mc clearing edge", seconds_in_clear);
+    if (seconds_in_clear == 0) begin
+      fail("no half 1 acceptance at a clk_mc clearing edge");
+    end
+    stretch_enable = 1'b1;
 
     // both resets at once
     for (int round = 0; round < 4; round++) begin

@@ -355,12 +355,26 @@ module lpc_staging_tb;
   end
 
   // PROTOCOL CHECKS
+  // A slot that a directory hit counts a forward from is not free after that edge, even when the
+  // scheduler's acceptance of its last access arrives at the same edge.
   logic          forward_held = 1'b0;
   logic [1023:0] forward_last;
   logic          miss_held = 1'b0;
   logic [38:0]   miss_last;
+  logic          hit_counted = 1'b0;
+  logic [5:0]    hit_counted_slot;
+  int            hits_at_done = 0;
 
   always @(posedge clk) begin
+    if (!rst && hit_counted && u_dut.free[hit_counted_slot]) begin
+      $error("slot %0d free after the edge at which a hit counted a forward from it", hit_counted_slot);
+      errors++;
+    end
+    hit_counted <= !rst && u_dut.forward_accept;
+    hit_counted_slot <= u_dut.hit_slot;
+    if (!rst && u_dut.forward_accept && done_valid && done_slot == u_dut.hit_slot) begin
+      hits_at_done++;
+    end
     if (!rst) begin
       if (forward_held && (!forward_valid || forward_pair != forward_last)) begin
         $error("forward dropped or changed before its transfer");
@@ -400,6 +414,28 @@ module lpc_staging_tb;
   int held_id;
   int held_slot;
   int stage_expected_before;
+
+  // A read of a pair reaches the directory a chosen number of cycles after the pair's release, so
+  // that it meets the scheduler's acceptance of the slot's access, with the return queue stalled
+  // while every slot is used again.
+  task automatic read_at_free(int delay, logic [30:0] addr);
+    int released;
+    forward_percent = 0;
+    released = stages_seen;
+    queue_write(addr);
+    while (stages_seen == released) begin
+      run(1);
+    end
+    run(delay);
+    queue_read(addr, 8'(delay));
+    run(30);
+    for (int index = 0; index < 70; index++) begin
+      queue_write(31'h3000 + 31'(index));
+    end
+    run(600);
+    forward_percent = 100;
+    drain();
+  endtask
 
   initial begin
     run(5);
@@ -518,6 +554,16 @@ module lpc_staging_tb;
     done_percent = 100;
     drain();
     run(50);
+
+    // a hit in each cycle around the acceptance of the slot's access
+    for (int delay = 0; delay < 12; delay++) begin
+      read_at_free(delay, 31'h800 + 31'(delay));
+    end
+    $display("%0d hits in the cycle of their slot's done pulse", hits_at_done);
+    if (hits_at_done == 0) begin
+      $error("no hit met the done pulse of its slot");
+      errors++;
+    end
 
     // random traffic over a few pairs
     request_percent = 70;

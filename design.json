@@ -62,23 +62,32 @@
       "tb"
     ],
     "data": [
-      "tests/cases/bench_encodings.txt"
+      "tests/cases/bench_encodings.txt",
+      "tests/cases/bench_collisions.txt",
+      "tests/cases/ordering_forward_count.txt",
+      "tests/cases/ordering_hit_at_free.txt",
+      "tests/cases/ordering_orphan_data_allocation.txt",
+      "tests/cases/ordering_port_register_id.txt",
+      "tests/cases/ordering_reissue_halves.txt",
+      "tests/cases/ordering_reissue_in_flight.txt",
+      "tests/cases/ordering_valid_in_reset.txt",
+      "tests/cases/ordering_write_acceptance_reset.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=encodings",
-      "+test=collisions",
-      "+test=forwarding",
-      "+test=ready",
-      "+test=reset_mc",
-      "+test=reset_dfi",
-      "+test=reset_cfg",
-      "+test=reset_all",
-      "+test=div_sync",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=encodings +seed=2",
+      "+test=collisions +seed=2",
+      "+test=forwarding +seed=4",
+      "+test=ready +seed=5",
+      "+test=reset_mc +seed=6",
+      "+test=reset_dfi +seed=7",
+      "+test=reset_cfg +seed=8",
+      "+test=reset_all +seed=9",
+      "+test=div_sync +seed=1",
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

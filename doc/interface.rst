@@ -135,9 +135,9 @@ Clocks
 clk_dfi (550 MHz) and clk_cfg (275 MHz) are divided from clk_mc inside the block. Their rising edges fall on rising edges
 of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
 
-- ``div_sync`` is sampled at every rising edge of clk_mc. Let S be an edge at which it is sampled high. The dividers then
-  make S+2 a rising edge of clk_dfi and of clk_cfg, and clk_dfi rises every second and clk_cfg every fourth clk_mc edge
-  after it.
+- ``div_sync`` is sampled at every rising edge of clk_mc. Let S be an edge at which it is sampled high. The /2 divider
+  then makes S+2 a rising edge of clk_dfi, and clk_dfi rises every second clk_mc edge after it. The /4 divider moves
+  clk_cfg onto the edges S+2+4k, so its first rising edge on the new phase is S+2 or, after a stretched cycle, S+6.
 - The dividers realign only by stretching a low phase. A clk_dfi cycle is never shorter than two clk_mc periods, and a
   clk_cfg cycle never shorter than four. A realigning clk_dfi cycle lasts three clk_mc periods, and a realigning clk_cfg
   cycle five to seven.
@@ -446,8 +446,8 @@ Reset of one domain alone
    * - rst_mc_n
      - A channel reset. Every request, flit, staged write, read entry and queued return of clk_mc is dropped, and the host
        gets no return for reads in flight. A write that the scheduler had not fully accepted may leave its pair with one
-       new half and one old half. The clk_dfi side finishes the write accesses and the read command that it already
-       holds, and keeps an outstanding mark for every id whose data has not returned. After the reset no read uses such an
+       new half and one old half. The clk_dfi side finishes the write accesses and the read commands that it already
+       holds (at most two of each, in the port register and its skid), and keeps an outstanding mark for every id whose data has not returned. After the reset no read uses such an
        id until its data has returned, and that data is dropped. The dividers run on.
    * - rst_dfi_n
      - The scheduler ports, the outstanding marks and ``sch_dfi_phase`` are cleared. Nothing is lost. Every write access

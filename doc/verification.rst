@@ -1,0 +1,286 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``lpc_tb``, written from the interface
+specification alone, and by a Python reference model of the access format and the ordering rules. The testbench
+never looks inside ``lpc``. It drives the host, scheduler and register ports, plays the scheduler, and decides every
+outcome from what it sent and what it saw at the ports.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``tb/lpc_tb_pkg.sv``
+     - Encoding tests, choice of the smallest enabled encoding, packing and unpacking, register map
+   * - ``tb/lpc_tb.sv``
+     - Clocks and divider model, host driver, scheduler model, register driver, scoreboard and port checks
+   * - ``tb/lpc_tb_tests.svh``
+     - The test sequences, included in ``lpc_tb``
+   * - ``model/lpc_model.py``
+     - Reference model: encodings, layout, flag, read rebuild, and the data each read must return
+   * - ``model/test_lpc_model.py``
+     - Unit tests of the model, ``python3 model/test_lpc_model.py``
+   * - ``tests/cases/bench_encodings.txt``
+     - Pairs with their expected encoding and access, written by ``lpc_model.py --vectors``
+   * - ``tests/cases/bench_collisions.txt``
+     - Scripted collision cases read by ``test=collisions``
+
+The bench builds with ``verilator --binary --timing`` from the RTL files of ``design.json`` and the macro models in
+``tb/models/``, and each run is one plusargs entry with ``+period_ns=`` added last.
+
+Testbench structure
+-------------------
+
+Clocks
+~~~~~~
+
+``clk_mc`` is driven from ``+period_ns`` (0.909 ns by default). ``clk_scan`` stays low and ``test_mode`` and
+``scan_en`` are 0, because scan is covered by the shift simulation. clk_dfi and clk_cfg are divided inside the block,
+so the bench keeps its own copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the scheduler
+does. The copy follows the specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg realigns to
+the phase of S+2 by stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is in reset
+loads clk_cfg directly. Every check of the scheduler and register ports runs on the edges of this copy, and two
+monitors tie the copy to the block:
+
+- ``sch_dfi_phase`` and ``reg_cfg_phase`` must toggle at every edge of their clock and never between edges, and every
+  other clk_dfi and clk_cfg output must be stable between edges.
+- No clk_cfg cycle may be shorter than four clk_mc periods, and no clk_dfi cycle shorter than two, outside a pulse
+  in clk_dfi reset.
+
+Every bench process acts at the falling edge of clk_mc. A transfer is resolved one tick later, from the outputs seen
+before the rising edge and the inputs as that edge saw them, so a reset asserted between edges is seen by the bench
+exactly as by the block.
+
+Host driver
+~~~~~~~~~~~
+
+Requests and write flits come from two queues that advance independently, so flits run ahead of, with or behind
+their requests. Each channel can be throttled or held. ``host_rdata_ready`` follows a pattern: always high, random,
+high with single-cycle drops, low with single-cycle pulses, runs of 1 to 12 cycles, held low, or high for a set
+number of flits. Payloads are random while valid is low. Tags are unique among reads in flight, except in cases that
+reuse a tag on purpose for reads of one pair.
+
+Scheduler model
+~~~~~~~~~~~~~~~
+
+- Memory of accesses with their flags. An address never written returns flag 0 and zero data.
+- A read command takes a copy of the memory at its acceptance, so accesses and commands to one address keep their
+  acceptance order. Its data returns after a random delay of 3 to 22 clk_dfi cycles (at most 40 ns), one
+  ``sch_rd_valid`` cycle for each command, in any order between ids and in order for one address.
+- Readies follow the same patterns as the host credit. ``sch_rd_data``, ``sch_rd_flag`` and ``sch_rd_id`` carry
+  random values while ``sch_rd_valid`` is low.
+- ``rst_dfi_n`` drops the readies and ``sch_rd_valid`` at once and forgets every accepted command that has not been
+  answered. One case lets the readies lag the reset by four clk_dfi cycles.
+- Each id is tracked: idle, half 0 outstanding, waiting for its half-1 command, half 1 outstanding, or forgotten. A
+  command that reuses an outstanding id, a half-1 command without a plain half 0 for the same pair, a half-0 command
+  where half 1 is due, an id of 32 or more, and a reissue that is not the forgotten command all fail.
+- In ``test=collisions`` it also sends returns for idle ids, which the block must drop.
+
+Register driver
+~~~~~~~~~~~~~~~
+
+A request is raised on a clk_cfg edge, held until ``reg_ack``, kept through the ack cycle and dropped in the next
+cycle, with a gap of 0 to 2 cycles before the next request. The driver fails an ack without a request, an ack of two
+cycles, non-zero read data on a write ack, and a request without an ack after 64 clk_cfg cycles. Every read is
+checked against the register model.
+
+How the scoreboard decides
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - Read data
+     - The expected pair is copied when the read is accepted: the data of the last write to the pair accepted before
+       it, else what the scheduler memory rebuilds for the pair (zero if never written). Each flit is compared with
+       its 32 bytes, flit 0 first, under the read's tag, with no flit of another read in between.
+   * - Write accesses
+     - The accesses of each pair must be those of its writes in acceptance order. A compressed access must equal the
+       bench's own packing of the pair, decode to the pair, carry the id in its header and in flag bits 3:0, and have
+       flag bits 7:4 at 0. A plain pair must arrive as half 0 then half 1 with flag 0. Ids 7 to 15 fail.
+   * - Encoding choice
+     - The id must be the smallest enabled fitting encoding under a setting that could have been in effect while the
+       pair entered the compressor: any setting from its register request until three clk_cfg cycles after the ack of
+       the next change, within the span from the pair's request and last flit to its first access.
+   * - Transfers
+     - Every request, flit, access, command and return is counted. A lost or doubled transfer shows as a data or
+       order failure, and every run ends only when every read has returned and every write has reached the scheduler.
+   * - Valid and payload
+     - Host return, write access and read command outputs must hold valid and payload while ready is low, except
+       across a reset of their own domain.
+   * - Latency
+     - Write: clk_mc cycles from the edge of a pair's last flit (request already taken) to the edge after which its
+       first access shows. Second fetch: clk_dfi cycles from the edge that returns a plain half 0 to the edge after
+       which its half-1 command shows.
+   * - Counters
+     - Each event is logged with its earliest and latest time. A read of a counter must lie between the events that
+       are certainly counted (after the last clear, at least three clk_cfg cycles before the request) and the events
+       that may be counted, including pairs still in flight. FORWARDED_READS must equal the reads less the first-half
+       fetches when the block is idle and the last clear was taken idle.
+   * - Registers
+     - Reset values, read-only and unmapped addresses, masks of ENCODING_ENABLE and CONTROL, COUNTER_CLEAR, and
+       STATUS.DIV_SYNC_ERROR, which must be set 60 cycles after an out-of-phase pulse with clk_dfi out of reset and
+       stay clear otherwise.
+   * - Resets
+     - With E1 the first edge after the assertion: readies and ``reg_ack`` low from E3 until E4', ``sch_wr_valid``
+       and ``sch_rd_cmd_valid`` low from E3 of ``rst_dfi_n``, ``host_rdata_valid`` low from one cycle after E4 of
+       ``rst_mc_n``, phase outputs at 0 from E4 and first at 1 in the cycle after E4'.
+   * - Channel reset
+     - Writes in flight become orphans: their accesses may still arrive, in order, or never. Once the block is idle
+       the pairs take what reached the scheduler, which must rebuild from halves that were written, and every pool
+       pair is read back. Commands that the clk_dfi side sends for dropped reads are accepted, and their ids may not
+       be reused until their data returns.
+
+Runs
+----
+
+The Python model writes the encoding vectors, which ``test=encodings`` first checks against the bench's own encoder,
+so the two implementations of the format are kept in step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Plusargs
+     - Covers
+     - Review cases
+   * - ``+test=workload +seed=1``
+     - One write and one read offered every four cycles for 3,000 cycles after a 600-cycle warm-up, half of the pairs
+       compressible over every encoding, 10% of the reads to recent writes. Prints ``write_cycles_per_pair`` and
+       ``read_cycles_per_pair``. Gives the activity for power.
+     -
+   * - ``+test=latency +seed=1``
+     - Single writes of every encoding and plain pairs at the four clk_cfg phases, and plain reads at a fixed 3-cycle
+       scheduler delay. The only run that prints ``write_latency_cycles`` and ``second_fetch_cycles``.
+     -
+   * - ``+test=encodings +seed=2``
+     - The model's 110 vectors under 14 settings of CONTROL and ENCODING_ENABLE, delta range ends and wrap-around,
+       read back. Accesses placed in the scheduler memory for every encoding, some with a spoilt header, plain halves
+       with undefined flags 7 to 15, pairs never written. Settings changed under traffic.
+     -
+   * - ``+test=collisions +seed=2``
+     - The cases of ``bench_collisions.txt``, the eight cases of the protocol models (``tests/cases/ordering_*.txt``),
+       random traffic on six pairs under bursty readies with returns for idle ids, and 12 returns for ids with no
+       command while idle.
+     - R1, R4, R6, S1, S2, S4
+   * - ``+test=forwarding +seed=4``
+     - Return queue full under a credit stall, two reads hitting one slot, the slot's write accepted and 72 writes to
+       other pairs, then reads that follow a write by 0 to 31 cycles while other writes reuse slots.
+     - R2, S1
+   * - ``+test=ready +seed=5``
+     - Mixed traffic on 24 pairs under six sets of patterns at ``host_rdata_ready``, ``sch_wr_ready`` and
+       ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle pulses, bursts, and mixtures.
+     - R3
+   * - ``+test=reset_mc +seed=6``
+     - ``rst_mc_n`` alone for 8 cycles in mid-traffic at each of the four clk_mc phases of a clk_cfg cycle, with the
+       scheduler's ready stalled so that the clk_dfi side holds a command and an access; a read and a write in the
+       first cycle after the release; read-back of every pair.
+     - R5, R6, R7, S4
+   * - ``+test=reset_dfi +seed=7``
+     - ``rst_dfi_n`` alone for 8 clk_dfi cycles at each phase, with read commands outstanding (the run prints how many
+       and fails on none), long scheduler delays, traffic going on, and a read and a write in the first cycle after the release.
+     - R5, R6, S2
+   * - ``+test=reset_cfg +seed=8``
+     - ``rst_cfg_n`` alone for 8 clk_cfg cycles at each phase, after non-default settings, under traffic; a register
+       read in the first clk_cfg cycle after the release; every register and counter afterwards.
+     - R5
+   * - ``+test=reset_all +seed=9 +verilator+rand+reset+2``
+     - From a random start, all three resets at their minimum lengths together at each phase, and once with the
+       releases in reverse order; accesses after each release; read-back and every register.
+     - R5, R6, R7
+   * - ``+test=div_sync +seed=1``
+     - Pulses in phase, out of phase for both clocks (clk_cfg cycles of 5 and 7), and in phase for clk_dfi alone
+       (clk_cfg cycle of 6), six rounds under write-heavy traffic and constant register writes with read-back;
+       STATUS set and cleared; an out-of-phase pulse inside ``rst_dfi_n`` that must not set it.
+     - R8, S3
+   * - ``+test=registers +seed=10``
+     - Reset values, every register and counter, writes to read-only and unmapped addresses, counters read while
+       they move, COUNTER_CLEAR idle and under traffic.
+     - S3
+
+Scripted cases
+~~~~~~~~~~~~~~
+
+``bench_collisions.txt`` holds one command a line, ``#`` starting a comment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - Effect
+   * - ``case NAME``
+     - Starts a case with fresh pairs
+   * - ``write P KIND``, ``read P [tag N]``
+     - Queue writes or reads of pair ``pN`` or pairs ``pA-pB``
+   * - ``preload P KIND``
+     - Place the pair in the scheduler memory
+   * - ``hold requests|flits on|off``
+     - Hold back one host channel
+   * - ``ready wr|cmd|rdata PATTERN``
+     - ``on``, ``off``, ``random``, ``pulse_low``, ``pulse_high`` or ``bursts``
+   * - ``delay MIN MAX``
+     - Scheduler return delay in clk_dfi cycles
+   * - ``wait N``, ``quiet``
+     - Wait cycles, or until every transfer is done
+
+Kinds are ``plain``, ``zero``, ``repeat``, ``base8-delta8``, ``base2-delta4``, ``base4-delta8``, ``base8-delta16`` and
+``mixed``. The cases of the protocol models need exact timing (a return in a given cycle before a reset, a credit for
+four flits, a held answer), so they are tasks in ``tb/lpc_tb_tests.svh``, one for each file.
+
+Results
+-------
+
+All twelve runs pass on the RTL of this tree, and also from random and all-ones start states and with seeds 1 to
+12. The runs take 3 s together on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``write_cycles_per_pair``
+     - 4.00
+     - 4.0
+   * - ``read_cycles_per_pair``
+     - 4.00
+     - 4.0
+   * - ``write_latency_cycles``
+     - 7
+     - 12
+   * - ``second_fetch_cycles``
+     - 2
+     - 6
+
+The throughput figures are taken at the host ports over the window, where a pair arrives every four cycles while the
+block keeps up. If the lag from host to scheduler (writes) or from request to last flit (reads) grows by more than 24
+cycles over the window, the figure is taken at the far side instead, and any figure above 4.0 fails the run.
+
+The bench was checked against a behavioral stand-in for the block with faults put in one at a time: forwarding from
+the older of two staged writes, a larger encoding than the smallest, writes released past an open read, the return
+advanced on a registered credit, a counter doubled, no reissue after ``rst_dfi_n``, clk_cfg forced to S+2, readies one
+cycle early after a reset, one bit of a packed access flipped, plain halves swapped, undefined flags decoded, the phase
+output not reset, bit 0 of ENCODING_ENABLE kept, and data for an idle id taken. Every fault failed at least one run.
+The Python tests include one that feeds the checks bad accesses and bad returns and expects each to fail.
+
+Not checked
+-----------
+
+- Scan: ``test_mode`` stays 0 and ``clk_scan`` stays low. The shift simulation covers the chains.
+- Unknown values: the simulator has two states. The four-state reset simulation covers control outputs after reset.
+- Clock timing below a clk_mc period: edges are checked at clk_mc resolution only.
+- That ``host_req_ready`` depends only on the request buffer, and never on the request shown.
+- Which reads were forwarded: FORWARDED_READS is checked as a count, exactly only when idle.
+- Unaligned register addresses, and the bits of CONTROL above bit 1 when written.
+- Round trips above 40 ns, except where the scheduler's single data port must delay a return (counted and printed).
+- Resets shorter than the minimum lengths, and a second ``div_sync`` pulse within a realigning cycle.
+- The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 8 cycles into reset).

@@ -12,8 +12,9 @@ The floorplan is written by ``flow/floorplan.tcl`` with its parts in ``flow/macr
 Outline
 -------
 
-The size of the box is one variable of ``flow/floorplan.tcl``. We start from 290 x 290 um and set the final size at
-RTL freeze, from the cell area after hold repair, for 53% utilization of the L.
+The size of the box is one variable of ``flow/floorplan.tcl``. We started from 290 x 290 um, and the first netlist
+moved it to 310 x 310 um (below). The final size is set at RTL freeze, from the cell area after hold repair, for 53%
+utilization of the L.
 
 .. list-table::
    :header-rows: 1
@@ -22,23 +23,20 @@ RTL freeze, from the cell area after hold repair, for 53% utilization of the L.
      - Figure
      - Derivation
    * - Die
-     - 290 x 290 um
-     - Starting size
-   * - Core
-     - 285.93 x 285.66 um
-     - 2 um margin, snapped to the 0.054 um site and 0.27 um row
+     - 310 x 310 um
+     - From the cell area of the first netlist (below)
    * - Inner corner
-     - (144.99, 144.99) um
+     - (154.98, 154.98) um
      - Middle of the die, on the site and row grid
    * - Core area of the L
-     - 61,255 um2
-     - Core less the notch
+     - 70,120 um2
+     - Core less the notch, with a 2 um margin snapped to the 0.054 um site and 0.27 um row
    * - Macros
      - 22,254 um2
      - 14 x 33.25 x 46.8 um plus 2 x 8.36 x 28 um
    * - Cells at 53%
-     - 10,210 um2
-     - 0.53 x 61,255 um2 less the macros, taps included
+     - 14,910 um2
+     - 0.53 x 70,120 um2 less the macros, taps included
 
 For a square box of side s the core side is about s - 4.1 um, and the L holds three quarters of the core. The side
 that gives 53% for a cell area A is then about 4.1 + sqrt((22,254 + A) / 0.3975) um.

@@ -108,7 +108,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # written again whenever the outline or the grid moves.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [
   ["M9", 32.252, 17.000], ["M9", 32.252, 21.000], ["M9", 32.252, 25.000], ["M9", 32.252, 29.000], ["M9", 32.252, 33.000], ["M9", 19.752, 17.000], ["M9", 19.752, 21.000], ["M9", 19.752, 25.000], ["M9", 19.752, 29.000], ["M9", 19.752, 33.000],
   ["M9", 82.252, 17.000], ["M9", 82.252, 21.000], ["M9", 82.252, 25.000], ["M9", 82.252, 29.000], ["M9", 82.252, 33.000], ["M9", 69.752, 17.000], ["M9", 69.752, 21.000], ["M9", 69.752, 25.000], ["M9", 69.752, 29.000], ["M9", 69.752, 33.000],

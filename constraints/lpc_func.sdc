@@ -79,9 +79,17 @@ set_output_delay {*}$register_clock -min 0 $register_out
 set_input_delay 0 -clock clk_mc [get_ports rst_mc_n]
 set_input_delay 0 -clock clk_dfi [get_ports rst_dfi_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
+
+# rst_mc_n is asynchronous, so its wire to the clk_mc synchronizer is bounded to one clk_mc period
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_mc_n]
+
+# rst_dfi_n is asynchronous, so its wire to the clk_dfi synchronizer is bounded to one clk_dfi period
 set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_dfi_n]
+
+# rst_cfg_n is asynchronous, so its wire to the clk_cfg synchronizer is bounded to one clk_cfg period
 set_max_delay 3636 -ignore_clock_latency -from [get_ports rst_cfg_n]
+
+# An asynchronous reset has no hold relation to any clock edge, and its first synchronizer stage absorbs it
 set_false_path -hold -from [get_ports {rst_mc_n rst_dfi_n rst_cfg_n}]
 
 # SCAN PORTS
@@ -92,4 +100,6 @@ set_false_path -hold -from [get_ports {rst_mc_n rst_dfi_n rst_cfg_n}]
 # both.
 set_case_analysis 0 [get_ports scan_in*]
 set_output_delay 0 -clock clk_mc [get_ports scan_out*]
+
+# scan_out carries the last flop of a chain, which nothing samples in functional mode
 set_false_path -to [get_ports scan_out*]

@@ -734,8 +734,9 @@ def check_chains(design, masters, components):
             if before != after and position not in lockup_at:
                 misses.append(f"chain {index}: {before} to {after} at position {position} without a lockup latch")
             if position in lockup_at:
-                clock = pin_net.get((lockup_at[position], "CLK"))
-                if clock != pin_net.get((chain["members"][position - 1], "CLK")):
+                # After the clock tree the latch and the flop before it may hang on different leaves, so the
+                # latch is held to the flop's clock domain rather than to its net.
+                if domain(lockup_at[position]) != before:
                     misses.append(f"chain {index}: {lockup_at[position]} is not clocked with the flop before it")
     if args.chains:
         listed = read_chain_list(args.chains)

@@ -24,8 +24,8 @@ CHECK_DIR ?= $(CI_DIR)
 REPORT_DIR ?= build/reports
 FLOORPLAN_SETTINGS ?= $(wildcard flow/*.tcl)
 
-# Mutants join the checks once the testbench passes, and coverage at RTL freeze.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# Mutants joined the checks when the testbench first passed, and coverage joins at RTL freeze.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/murphi/model.mk)

@@ -24,8 +24,8 @@ CHECK_DIR ?= $(CI_DIR)
 REPORT_DIR ?= build/reports
 FLOORPLAN_SETTINGS ?= $(wildcard flow/*.tcl)
 
-# Mutants joined the checks when the testbench first passed, and coverage joins at RTL freeze.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Mutants and coverage joined the checks once the testbench passed.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/murphi/model.mk)

@@ -31,7 +31,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -81,7 +81,7 @@
       "+test=encodings +seed=2",
       "+test=collisions +seed=2",
       "+test=forwarding +seed=4",
-      "+test=ready +seed=5",
+      "+test=ready +seed=5 +scan_ns=10",
       "+test=reset_mc +seed=6",
       "+test=reset_dfi +seed=7",
       "+test=reset_cfg +seed=8",

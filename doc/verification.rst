@@ -39,13 +39,14 @@ Testbench structure
 Clocks
 ~~~~~~
 
-``clk_mc`` is driven from ``+period_ns`` (0.909 ns by default). ``clk_scan`` stays low and ``test_mode`` and
-``scan_en`` are 0, because scan is covered by the shift simulation. clk_dfi and clk_cfg are divided inside the block,
-so the bench keeps its own copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the scheduler
-does. The copy follows the specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg realigns to
-the phase of S+2 by stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is in reset
-loads clk_cfg directly. Every check of the scheduler and register ports runs on the edges of this copy, and two
-monitors tie the copy to the block:
+``clk_mc`` is driven from ``+period_ns`` (0.909 ns by default). ``test_mode`` and ``scan_en`` stay 0, because scan is
+covered by the shift simulation. ``clk_scan`` stays low unless ``+scan_ns`` gives it a period, and then runs free and
+unrelated to clk_mc, which must change nothing while ``test_mode`` is 0. clk_dfi and clk_cfg are divided inside the
+block, so the bench keeps its own copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the
+scheduler does. The copy follows the specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg
+realigns to the phase of S+2 by stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is
+in reset loads clk_cfg directly. Every check of the scheduler and register ports runs on the edges of this copy, and
+two monitors tie the copy to the block:
 
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` must toggle at every edge of their clock and never between edges, and every
   other clk_dfi and clk_cfg output must be stable between edges.
@@ -164,25 +165,31 @@ so the two implementations of the format are kept in step.
    * - ``+test=encodings +seed=2``
      - The model's 110 vectors under 14 settings of CONTROL and ENCODING_ENABLE, delta range ends and wrap-around,
        read back. Accesses placed in the scheduler memory for every encoding, some with a spoilt header, plain halves
-       with undefined flags 7 to 15, pairs never written. Settings changed under traffic.
+       with undefined flags 7 to 15, pairs never written. Near misses in every word position: a bit flipped in the
+       top, middle or low part of one word of a zero or repeated pair, and one delta a step past either end of its
+       range. Settings changed under traffic.
      -
    * - ``+test=collisions +seed=2``
      - The cases of ``bench_collisions.txt``, the eight cases of the protocol models (``tests/cases/ordering_*.txt``),
+       a half-0 command left unanswered while 40 reads queue behind it and then issued again after ``rst_dfi_n``,
        random traffic on six pairs under bursty readies with returns for idle ids, and 12 returns for ids with no
        command while idle.
      - R1, R4, R6, S1, S2, S4
    * - ``+test=forwarding +seed=4``
      - Return queue full under a credit stall, two reads hitting one slot, the slot's write accepted and 72 writes to
-       other pairs, then reads that follow a write by 0 to 31 cycles while other writes reuse slots.
+       other pairs, then reads that follow a write by 0 to 31 cycles while other writes reuse slots. Three rounds of
+       64 writes with ``sch_wr_ready`` low and a read of each, which must all be answered from staging before the
+       ready rises, so every slot forwards and must be free again for the next round.
      - R2, S1
-   * - ``+test=ready +seed=5``
+   * - ``+test=ready +seed=5 +scan_ns=10``
      - Mixed traffic on 24 pairs under six sets of patterns at ``host_rdata_ready``, ``sch_wr_ready`` and
-       ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle pulses, bursts, and mixtures.
+       ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle pulses, bursts, and mixtures. ``clk_scan`` runs
+       at 100 MHz throughout with ``test_mode`` at 0.
      - R3
    * - ``+test=reset_mc +seed=6``
      - ``rst_mc_n`` alone for 8 cycles in mid-traffic at each of the four clk_mc phases of a clk_cfg cycle, with the
-       scheduler's ready stalled so that the clk_dfi side holds a command and an access; a read and a write in the
-       first cycle after the release; read-back of every pair.
+       scheduler's ready stalled 40 cycles ahead so that the port and skid registers of the clk_dfi side hold two
+       commands and two accesses; a read and a write in the first cycle after the release; read-back of every pair.
      - R5, R6, R7, S4
    * - ``+test=reset_dfi +seed=7``
      - ``rst_dfi_n`` alone for 8 clk_dfi cycles at each phase, with read commands outstanding (the run prints how many
@@ -240,7 +247,8 @@ Results
 -------
 
 All twelve runs pass on the RTL of this tree, and also from random and all-ones start states and with seeds 1 to
-12. The runs take 3 s together on the RTL.
+12. The runs take 3 s together on the RTL. Coverage and mutants come from the sign-off command over all twelve
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +268,31 @@ All twelve runs pass on the RTL of this tree, and also from random and all-ones 
    * - ``second_fetch_cycles``
      - 2
      - 6
+   * - Line coverage
+     - 100 % (761 of 761)
+     - 90 %
+   * - Branch coverage
+     - 98.5 % (394 of 400)
+     - 90 %
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 26
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 14
+
+The six branches not covered are the ``test_mode`` arms of the reset and hold selects in ``lpc_clocking``, which
+only scan reaches. No coverage exclusion is used.
+
+Two mutants survive, and both only change which of several ready reads goes first:
+
+- ``lpc_read_seq_arbiter`` line 25 in the completion pick, which then always takes the lowest id instead of going
+  round.
+- ``lpc_read_seq`` line 223, which moves the start of the second-half pick at the wrong times.
+
+The interface leaves the order of read returns and of commands to different pairs free and gives no bound on read
+latency under load, so no check at the ports can tell these apart. The second-fetch limit is measured only with the
+block otherwise idle, where the order makes no difference.
 
 The throughput figures are taken at the host ports over the window, where a pair arrives every four cycles while the
 block keeps up. If the lag from host to scheduler (writes) or from request to last flit (reads) grows by more than 24
@@ -275,12 +308,14 @@ The Python tests include one that feeds the checks bad accesses and bad returns 
 Not checked
 -----------
 
-- Scan: ``test_mode`` stays 0 and ``clk_scan`` stays low. The shift simulation covers the chains.
+- Scan: ``test_mode`` stays 0. The shift simulation covers the chains.
 - Unknown values: the simulator has two states. The four-state reset simulation covers control outputs after reset.
 - Clock timing below a clk_mc period: edges are checked at clk_mc resolution only.
 - That ``host_req_ready`` depends only on the request buffer, and never on the request shown.
 - Which reads were forwarded: FORWARDED_READS is checked as a count, exactly only when idle.
 - Unaligned register addresses, and the bits of CONTROL above bit 1 when written.
-- Round trips above 40 ns, except where the scheduler's single data port must delay a return (counted and printed).
+- Round trips above 40 ns, except where the scheduler's single data port must delay a return (counted and printed)
+  and the command that ``test=collisions`` leaves unanswered until ``rst_dfi_n``.
+- Fairness between reads that are ready together (see the two surviving mutants).
 - Resets shorter than the minimum lengths, and a second ``div_sync`` pulse within a realigning cycle.
 - The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 8 cycles into reset).

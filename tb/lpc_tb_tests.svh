@@ -427,6 +427,42 @@
   endtask
 
   // ENCODINGS
+  function automatic pair_t put_word(pair_t pair, int width, int index, logic [63:0] value);
+    pair_t mask = pair_t'(word_mask(width)) << (8 * width * index);
+    return (pair & ~mask) | ((pair_t'(value & word_mask(width)) << (8 * width * index)) & mask);
+  endfunction
+
+  // Pairs that miss an encoding by one word: a bit flipped in the top, middle or low part of one
+  // word of a zero or repeated pair, or one delta a step past either end of its range.
+  task automatic near_misses();
+    for (int i = 0; i < 16; i++) begin
+      pair_t data = '0;
+      data[64 * i + random_range(0, 63)] = 1'b1;
+      enqueue_write(fresh_pair(), data);
+    end
+    for (int i = 1; i < 16; i++) begin
+      int flip_bit[3] = '{random_range(0, 7), random_range(8, 15), random_range(16, 63)};
+      foreach (flip_bit[part]) begin
+        pair_t data = make_pair(2);
+        data[64 * i + flip_bit[part]] ^= 1'b1;
+        enqueue_write(fresh_pair(), data);
+      end
+    end
+    for (int kind = 3; kind <= 6; kind++) begin
+      int width = word_bytes(kind);
+      int bits = delta_bits(kind);
+      for (int i = 1; i < 128 / width; i++)
+        for (int above = 0; above < 2; above++) begin
+          pair_t data = make_pair(kind);
+          logic [63:0] base = word_at(data, width, 0);
+          longint step = above ? longint'(1) << (bits - 1) : -(longint'(1) << (bits - 1)) - 1;
+          enqueue_write(fresh_pair(), put_word(data, width, i, base + 64'(step)));
+          while (request_queue.size() > 8)
+            @(tick_done);
+        end
+    end
+  endtask
+
   task automatic test_encodings();
     int file;
     string line;
@@ -496,6 +532,10 @@
     repeat (4)
       loaded.push_back(fresh_pair());
     read_back(loaded);
+    wait_quiet();
+
+    // near misses in every word position
+    near_misses();
     wait_quiet();
 
     // settings changed under traffic
@@ -933,6 +973,27 @@
     end
   endtask
 
+  // One half-0 command stays unanswered while 40 reads (80 commands) queue behind it, and rst_dfi_n
+  // must then issue it again. The block may hold the later reads back meanwhile.
+  task automatic held_command_reissue();
+    logic [30:0] held = fresh_pair();
+    longint start = cycle;
+    note("case held_command_reissue");
+    preload_pair(held, random_pair(), 0);
+    hold_return = 1;
+    hold_address = {held, 1'b0};
+    void'(enqueue_read(held));
+    wait_command_taken({held, 1'b0}, start);
+    repeat (40)
+      void'(enqueue_read(fresh_pair()));
+    wait_cycles(1500);
+    assert_reset(DFI);
+    wait_cycles(16);
+    release_reset(DFI);
+    hold_return = 0;
+    wait_quiet();
+  endtask
+
   task automatic ordering_cases();
     ordering_forward_count();
     ordering_hit_at_free();
@@ -942,6 +1003,7 @@
     ordering_reissue_in_flight();
     ordering_valid_in_reset();
     ordering_write_acceptance_reset();
+    held_command_reissue();
   endtask
 
   // COLLISIONS
@@ -1023,6 +1085,29 @@
     end
     readies_on();
     wait_quiet();
+
+    // Every slot forwarded while the scheduler stalls, three rounds over. Staging holds 64 writes,
+    // so the reads behind them must be answered before sch_wr_ready rises again.
+    for (int round = 0; round < 3; round++) begin
+      logic [30:0] staged[$];
+      bit answered = 0;
+      wr_mode = READY_OFF;
+      repeat (64) begin
+        staged.push_back(fresh_pair());
+        enqueue_write(staged[$], make_pair(mixed_kind()));
+      end
+      foreach (staged[i])
+        void'(enqueue_read(staged[i]));
+      for (int n = 0; n < 3000 && !answered; n++) begin
+        @(tick_done);
+        answered = request_queue.size() == 0 && !host_req_valid && outstanding_reads == 0;
+      end
+      if (!answered)
+        fail($sformatf("round %0d: %0d reads of 64 staged writes not answered while sch_wr_ready is low", round,
+                       outstanding_reads));
+      wr_mode = READY_ON;
+      wait_quiet();
+    end
   endtask
 
   // READY PATTERNS
@@ -1072,6 +1157,9 @@
       wait_cycles(random_range(150, 250));
       wr_mode = phase % 2 ? READY_OFF : READY_RANDOM;
       cmd_mode = phase < 2 ? READY_OFF : READY_RANDOM;
+
+      // port and skid registers fill
+      wait_cycles(40);
       align_phase(phase);
       assert_reset(MC);
       wait_cycles(3);
@@ -1352,10 +1440,12 @@
 
   initial begin
     int period_ps;
+    real scan_ns = 0.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("scan_ns=%f", scan_ns));
     trace = $test$plusargs("trace");
     random_state = {32'(seed) * 32'h9E37_79B9 + 32'h1, ~32'(seed)};
     for (int i = 0; i < 256; i++)
@@ -1374,12 +1464,18 @@
     delay_max = round_trip_limit;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     $display("test %s seed %0d clk_mc %0d ps", test_name, seed, period_ps);
+    if (scan_ns > 0.0)
+      $display("clk_scan runs at %0.1f ns with test_mode low", scan_ns);
 
     fork
       forever begin
         #((period_ps - period_ps / 2) / 1000.0) clk_mc = 1;
         #((period_ps / 2) / 1000.0) clk_mc = 0;
       end
+      // The scan clock is free-running and unrelated to clk_mc. Outside test mode it must change nothing.
+      if (scan_ns > 0.0)
+        forever
+          #(scan_ns / 2.0) clk_scan = !clk_scan;
       forever begin
         @(tick_done);
         if (cycle > watchdog_cycles || error_count >= 20) begin

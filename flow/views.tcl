@@ -92,7 +92,17 @@ if {$overlap != 1} {
 }
 
 # NETLIST, PARASITICS AND CONSTRAINTS
-write_verilog $views/lpc.v
+# Fillers and taps have no function and no timing view, so the netlist
+# leaves them out.
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+            lappend physical_cells [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_cells $views/lpc.v
 file copy -force $results/final.spef $views/lpc.spef
 file mtime $views/lpc.spef [clock seconds]
 write_sdc $views/lpc.sdc

@@ -38,3 +38,29 @@ The SLVT share is 4.5% of instances. A sign-off run on an earlier routed databas
 miss that these figures do not show, and each stands in ``signoff/pending``: 23 input ports with no buffer before their
 logic, hold misses of up to 52 ps at SS in ``shift`` from ``scan_in`` to the first flop of a chain and from ``rst_mc_n``
 to its synchronizer, and the same 9 routing violations.
+
+Sign-off on r03
+---------------
+
+The whole sign-off command ran on this database. Lock, size, structure, design, bench, coverage, mutants, gatesim,
+equiv, rtl, placement, grid, macros, LVS, power, parasitics, slack (all 36 items, worst setup +55 ps, worst hold
++6.9 ps) and corners passed. Power read 142 mW with the workload's activity, 115 mW of it in the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - crossings
+     - open: stage 2 of each reset synchronizer feeds the ready hold, and the synchronized rst_dfi_n reaches SRAM
+       enables
+   * - electrical
+     - failed: 11 input ports with no buffer before their logic
+   * - ir
+     - failed: 3.46% VDD, 4.35% VSS at ``u_read_seq.u_state1``
+   * - routing
+     - 9 M4 markers at the SRAM stack seams (flow count; the sign-off count on the earlier database of the same flow
+       was the same 9)
+
+The power and ir figures come from a separate ``--only power,ir`` run, because the first run named the workload
+without its seed.

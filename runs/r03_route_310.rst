@@ -59,8 +59,14 @@ equiv, rtl, placement, grid, macros, LVS, power, parasitics, slack (all 36 items
    * - ir
      - failed: 3.46% VDD, 4.35% VSS at ``u_read_seq.u_state1``
    * - routing
-     - 9 M4 markers at the SRAM stack seams (flow count; the sign-off count on the earlier database of the same flow
-       was the same 9)
+     - failed: 9 M4 markers at the SRAM stack seams (8 spacing, 1 short)
+   * - exceptions
+     - failed: two exceptions without a comment of their own, four that match no path
+   * - record
+     - error: no ``runs/signoff.csv`` yet
+
+DRC, clocks, sdc, constrained and goals passed too. The run took 78 minutes at three jobs and ended SIGNOFF FAIL with
+22 checks passed.
 
 The power and ir figures come from a separate ``--only power,ir`` run, because the first run named the workload
 without its seed.

@@ -1,4 +1,4 @@
 run,commit,stage,die_um,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_l_pct,note
 r01_place_290,392e025,place,290,71278,50.2,0.0,-8.3,0,,13580,58.4,ADDRESS_MATCH_DEPTH 48; hold before the clock tree; overflow from a trial global route
 r02_place_310,dc846bf,place,310,68032,52.2,0.0,-8.3,,,13072,49.6,ADDRESS_MATCH_DEPTH 32; utilization at floorplan; hold before the clock tree
-r03_route_310,3053301,final,310,86323,44.7,0.0,8.1,1,9,14100,51.8,current RTL; instances after tree and repair; hold at FF; flow timing; overflow after the last global route round
+r03_route_310,3053301,signoff,310,86323,55.3,0.0,6.9,1,9,13859,51.8,current RTL; WNS and hold from the sign-off slack check; overflow from the last global route round; DRC from the sign-off routing check

@@ -417,20 +417,21 @@ request port.
 Resets
 ------
 
-Each reset is asserted asynchronously and synchronized in its own domain by three register stages, after which it acts
-as a synchronous reset. Let E1 be the edge of the domain clock at which the first stage samples the port low.
+Each reset is asserted asynchronously, synchronized in its own domain by three register stages, and then passed
+through one reset register of the same clock, after which it acts as a synchronous reset. Let E1 be the edge of the
+domain clock at which the first stage samples the port low.
 
 - The domain's ready and acknowledge outputs (``host_req_ready`` and ``host_wdata_ready`` for clk_mc, ``reg_ack`` for
-  clk_cfg) are low from E3 on, and the domain is cleared at E4, so no transfer is taken at the clearing edge.
-  ``sch_wr_valid`` and ``sch_rd_cmd_valid`` are low from E3 of ``rst_dfi_n`` on, and the host valid outputs at the
-  latest one cycle after E4 of ``rst_mc_n``.
-- After the first stage samples the port high at an edge E1', the domain runs from E4', and its readies may rise at E4'.
+  clk_cfg) are low from E4 on, and the domain is cleared at E5, so no transfer is taken at the clearing edge.
+  ``sch_wr_valid`` and ``sch_rd_cmd_valid`` are low from E4 of ``rst_dfi_n`` on, and the host valid outputs at the
+  latest one cycle after E5 of ``rst_mc_n``.
+- After the first stage samples the port high at an edge E1', the domain runs from E5', and its readies may rise at E5'.
 - A transfer at an edge where the ready is high is accepted and completed normally, or cleared by a reset of its
   domain as a whole, never half taken.
 - Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
   cycles. A shorter pulse may be missed, or may act as a full reset.
 - Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
-  least once, 8 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
+  least once, 12 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
   and ``rst_cfg_n`` are released. The order of the releases is free.
 - In test mode the resets go straight from their ports to the registers.
 

@@ -204,10 +204,11 @@ dividers change the clock arrival of every clk_dfi sink against the clk_mc sinks
 Resets
 ------
 
-Each domain's reset is synchronized by three register stages in its own domain and then acts as a synchronous reset,
-because the kit's scan flops have no asynchronous reset. A domain's ready outputs follow the second and third stages,
-so they are low in the cycle whose closing edge clears the domain and rise only once it runs again. The first stage
-feeds nothing but the second. The interface note gives the minimum lengths and what each reset alone does. The design behind them:
+Each domain's reset is synchronized by three register stages in its own domain, passed through one reset register of
+the same clock, and then acts as a synchronous reset, because the kit's scan flops have no asynchronous reset. A
+domain's ready outputs follow the last synchronizer stage and the reset register, so they are low in the cycle whose
+closing edge clears the domain and rise only once it runs again. The first two stages each feed nothing but the next
+stage. The interface note gives the minimum lengths and what each reset alone does. The design behind them:
 
 - rst_mc_n alone clears every clk_mc buffer, entry and counter. The clk_dfi port registers are not reset by it. They
   finish the accesses and the command that they hold, with an orphan mark, so that their acceptance is not reported

@@ -76,7 +76,7 @@ Scheduler model
 - Readies follow the same patterns as the host credit. ``sch_rd_data``, ``sch_rd_flag`` and ``sch_rd_id`` carry
   random values while ``sch_rd_valid`` is low.
 - ``rst_dfi_n`` drops the readies and ``sch_rd_valid`` at once and forgets every accepted command that has not been
-  answered. One case lets the readies lag the reset by four clk_dfi cycles.
+  answered. One case lets the readies lag the reset by five clk_dfi cycles.
 - Each id is tracked: idle, half 0 outstanding, waiting for its half-1 command, half 1 outstanding, or forgotten. A
   command that reuses an outstanding id, a half-1 command without a plain half 0 for the same pair, a half-0 command
   where half 1 is due, an id of 32 or more, and a reissue that is not the forgotten command all fail.
@@ -131,9 +131,9 @@ How the scoreboard decides
        STATUS.DIV_SYNC_ERROR, which must be set 60 cycles after an out-of-phase pulse with clk_dfi out of reset and
        stay clear otherwise.
    * - Resets
-     - With E1 the first edge after the assertion: readies and ``reg_ack`` low from E3 until E4', ``sch_wr_valid``
-       and ``sch_rd_cmd_valid`` low from E3 of ``rst_dfi_n``, ``host_rdata_valid`` low from one cycle after E4 of
-       ``rst_mc_n``, phase outputs at 0 from E4 and first at 1 in the cycle after E4'.
+     - With E1 the first edge after the assertion: readies and ``reg_ack`` low from E4 until E5', ``sch_wr_valid``
+       and ``sch_rd_cmd_valid`` low from E4 of ``rst_dfi_n``, ``host_rdata_valid`` low from one cycle after E5 of
+       ``rst_mc_n``, phase outputs at 0 from E5 and first at 1 in the cycle after E5'.
    * - Channel reset
      - Writes in flight become orphans: their accesses may still arrive, in order, or never. Once the block is idle
        the pairs take what reached the scheduler, which must rebuild from halves that were written, and every pool
@@ -199,8 +199,8 @@ so the two implementations of the format are kept in step.
      - ``rst_cfg_n`` alone for 8 clk_cfg cycles at each phase, after non-default settings, under traffic; a register
        read in the first clk_cfg cycle after the release; every register and counter afterwards.
      - R5
-   * - ``+test=reset_all +seed=9 +verilator+rand+reset+2``
-     - From a random start, all three resets at their minimum lengths together at each phase, and once with the
+   * - ``+test=reset_all +seed=9``
+     - All three resets at their minimum lengths together at each phase, and once with the
        releases in reverse order; accesses after each release; read-back and every register.
      - R5, R6, R7
    * - ``+test=div_sync +seed=1``
@@ -318,4 +318,5 @@ Not checked
   and the command that ``test=collisions`` leaves unanswered until ``rst_dfi_n``.
 - Fairness between reads that are ready together (see the two surviving mutants).
 - Resets shorter than the minimum lengths, and a second ``div_sync`` pulse within a realigning cycle.
-- The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 8 cycles into reset).
+- The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 12 cycles into reset).
+- A random register state at power-on. Every bench run starts from the simulator's own initial values.

@@ -1,4 +1,4 @@
-// Clock root mux, clk_dfi and clk_cfg dividers with divider sync, and reset synchronizers.
+// Clock root mux, clk_dfi and clk_cfg dividers with divider sync, reset synchronizers and reset registers.
 module lpc_clocking (
   input  logic clk_mc,
   input  logic clk_scan,
@@ -129,15 +129,36 @@ module lpc_clocking (
     .q      (cfg_sync_n)
   );
 
-  // Test mode takes the reset ports directly, so that capture can control them.
-  assign mc_rst = test_mode ? ~rst_mc_n : ~mc_sync_n;
-  assign dfi_rst = test_mode ? ~rst_dfi_n : ~dfi_sync_n;
-  assign cfg_rst = test_mode ? ~rst_cfg_n : ~cfg_sync_n;
+  // RESET REGISTERS
+  // Each synchronized reset drives the domain through one more register of its own clock, so that the
+  // synchronizer's last stage may also feed the ready hold, one cycle ahead of the reset, while its first two
+  // stages feed only the next stage.
+  logic mc_reset_n_q;
+  logic dfi_reset_n_q;
+  logic cfg_reset_n_q;
 
-  // Readies follow the second and third stages, never the first, which may still be settling.
-  assign mc_hold = test_mode ? ~rst_mc_n : ~&mc_stage[2:1];
-  assign dfi_hold = test_mode ? ~rst_dfi_n : ~&dfi_stage[2:1];
-  assign cfg_hold = test_mode ? ~rst_cfg_n : ~&cfg_stage[2:1];
+  always_ff @(posedge clk_root) begin
+    mc_reset_n_q <= mc_sync_n;
+  end
+
+  always_ff @(posedge clk_dfi) begin
+    dfi_reset_n_q <= dfi_sync_n;
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    cfg_reset_n_q <= cfg_sync_n;
+  end
+
+  // Test mode takes the reset ports directly, so that capture can control them.
+  assign mc_rst = test_mode ? ~rst_mc_n : ~mc_reset_n_q;
+  assign dfi_rst = test_mode ? ~rst_dfi_n : ~dfi_reset_n_q;
+  assign cfg_rst = test_mode ? ~rst_cfg_n : ~cfg_reset_n_q;
+
+  // Readies fall with the synchronizer's last stage, one cycle before the reset register, and rise with the
+  // reset register, when the reset ends.
+  assign mc_hold = test_mode ? ~rst_mc_n : ~(mc_sync_n & mc_reset_n_q);
+  assign dfi_hold = test_mode ? ~rst_dfi_n : ~(dfi_sync_n & dfi_reset_n_q);
+  assign cfg_hold = test_mode ? ~rst_cfg_n : ~(cfg_sync_n & cfg_reset_n_q);
 
   // DIVIDER SYNC CHECK
   logic sync_in_phase;

@@ -135,12 +135,12 @@ module lpc_tb;
   longint short_cfg_until = 0;
 
   function automatic bit dfi_in_reset();
-    return dfi_count >= reset_assert[DFI] + 4 &&
-           (reset_release[DFI] == NEVER || dfi_count <= reset_release[DFI] + 3);
+    return dfi_count >= reset_assert[DFI] + 5 &&
+           (reset_release[DFI] == NEVER || dfi_count <= reset_release[DFI] + 4);
   endfunction
 
   function automatic bit dfi_out_of_reset();
-    return rst_dfi_n && reset_release[DFI] != NEVER && dfi_count > reset_release[DFI] + 4;
+    return rst_dfi_n && reset_release[DFI] != NEVER && dfi_count > reset_release[DFI] + 5;
   endfunction
 
   function automatic void divider_step();
@@ -546,7 +546,7 @@ module lpc_tb;
   endfunction
 
   function automatic bit in_mc_reset_edge(longint at_edge);
-    return at_edge > reset_assert[MC] && at_edge <= reset_assert[MC] + 3;
+    return at_edge > reset_assert[MC] && at_edge <= reset_assert[MC] + 4;
   endfunction
 
   function automatic void accept_request(request_t request, longint at_edge);
@@ -831,7 +831,7 @@ module lpc_tb;
 
   function automatic bit in_mc_reset_span();
     return reset_assert[MC] > 0 && cycle > reset_assert[MC] &&
-           (reset_release[MC] == NEVER || cycle <= reset_release[MC] + 4);
+           (reset_release[MC] == NEVER || cycle <= reset_release[MC] + 5);
   endfunction
 
   function automatic void read_command(logic [31:0] address, logic [5:0] id);
@@ -1145,20 +1145,20 @@ module lpc_tb;
   endfunction
 
   // PHASES, RESET WINDOWS AND STABILITY
-  // Window 0 is the span of cycles in which readies and acks must be low (from E3 to E4' of the
+  // Window 0 is the span of cycles in which readies and acks must be low (from E4 to E5' of the
   // interface), window 1 the span in which a reset may break the rule on valid and payload. Cycle
   // m is the one after clock edge m, and the reset changed after edge reset_assert.
   function automatic bit in_window(int domain, longint index, int kind);
-    longint first = reset_assert[domain] + (kind == 0 ? 3 : 1);
-    longint last = reset_release[domain] == NEVER ? NEVER : reset_release[domain] + 3;
+    longint first = reset_assert[domain] + (kind == 0 ? 4 : 1);
+    longint last = reset_release[domain] == NEVER ? NEVER : reset_release[domain] + 4;
     return index >= first && index <= last;
   endfunction
 
   function automatic void phase_check(int domain, longint index, logic value, logic previous, string name);
     longint assert_edge = reset_assert[domain];
     longint release_edge = reset_release[domain];
-    bit zero_window = index >= assert_edge + 4 && (release_edge == NEVER || index <= release_edge + 3);
-    bit free_window = index >= assert_edge + 1 && index <= assert_edge + 3;
+    bit zero_window = index >= assert_edge + 5 && (release_edge == NEVER || index <= release_edge + 4);
+    bit free_window = index >= assert_edge + 1 && index <= assert_edge + 4;
     if (zero_window) begin
       if (value !== 0)
         fail($sformatf("%s is %b in reset, expected 0", name, value));
@@ -1173,7 +1173,7 @@ module lpc_tb;
       if (in_window(MC, cycle, 0) && (host_req_ready || host_wdata_ready))
         fail($sformatf("host_req_ready %b host_wdata_ready %b in cycle %0d of rst_mc_n (asserted after cycle %0d, released after %0d)",
                        host_req_ready, host_wdata_ready, cycle, reset_assert[MC], reset_release[MC]));
-      if (in_window(MC, cycle, 0) && cycle >= reset_assert[MC] + 5 && host_rdata_valid)
+      if (in_window(MC, cycle, 0) && cycle >= reset_assert[MC] + 6 && host_rdata_valid)
         fail($sformatf("host_rdata_valid high in cycle %0d of rst_mc_n (asserted after cycle %0d, released after %0d)",
                        cycle, reset_assert[MC], reset_release[MC]));
       if (at_dfi && in_window(DFI, dfi_count, 0) && (sch_wr_valid || sch_rd_cmd_valid))

@@ -92,7 +92,7 @@
         reset_release[CFG] = NEVER;
         control_value = CONTROL_RESET;
         enable_value = ENABLE_RESET;
-        add_setting(cycle, cycle + 28);
+        add_setting(cycle, cycle + 32);
         status_value = 0;
         status_sure_after = NEVER;
         clear_start = cycle;
@@ -120,8 +120,8 @@
       default: begin
         rst_cfg_n = 1;
         reset_release[CFG] = cfg_count;
-        clear_end = cycle + 28;
-        status_sure_after = cycle + 32;
+        clear_end = cycle + 32;
+        status_sure_after = cycle + 36;
       end
     endcase
   endtask
@@ -208,9 +208,9 @@
       release_reset(domain);
       wait_cycles(random_range(0, 3));
     end
-    clear_end = cycle + 28;
+    clear_end = cycle + 32;
     forward_exact = 1;
-    ignore_returns_through = cycle + 4;
+    ignore_returns_through = cycle + 5;
     wait_cycles(40);
     if (!host_req_ready)
       fail("host_req_ready still low 40 cycles after power-on reset");
@@ -737,9 +737,9 @@
   // supply its expected outcome.
   task automatic mc_reset_pulse();
     assert_reset(MC);
-    wait_cycles(3);
+    wait_cycles(4);
     host_reset();
-    wait_cycles(5);
+    wait_cycles(4);
     release_reset(MC);
   endtask
 
@@ -908,7 +908,7 @@
 
   task automatic ordering_valid_in_reset();
     note("case ordering_valid_in_reset");
-    for (int lag = 0; lag <= 4; lag += 4) begin
+    for (int lag = 0; lag <= 5; lag += 5) begin
       logic [30:0] written = fresh_pair();
       logic [30:0] fetched = fresh_pair();
       bit shown = 0;
@@ -1162,10 +1162,10 @@
       wait_cycles(40);
       align_phase(phase);
       assert_reset(MC);
-      wait_cycles(3);
+      wait_cycles(4);
       traffic_stop = 1;
       host_reset();
-      wait_cycles(5);
+      wait_cycles(4);
       release_reset(MC);
       first_cycle_accesses();
       while (traffic_running)
@@ -1249,7 +1249,7 @@
       assert_reset(CFG);
       for (int n = 1; released < 3; n++) begin
         @(tick_done);
-        if (n == 3) begin
+        if (n == 4) begin
           traffic_stop = 1;
           host_reset();
         end

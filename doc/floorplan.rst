@@ -58,6 +58,10 @@ other orientation is used. Macros stand flush with a core edge, back to back wit
 pair, and every pin edge faces another pin edge or a core edge across a channel of at least 20 um. After the 2 um row
 halos that leaves 16 um rows, which get taps (the least is 18 um, and the script stops below it).
 
+Macros stacked in one column stand 0.96 um apart (20 M4 tracks). Abutted, the lowest pin of the upper macro lies
+48 nm above the lower macro, and run r03 showed eight M4 spacing markers and one short where the router reached those
+pins. The gap gets no rows, since it lies within the row halos.
+
 .. list-table::
    :header-rows: 1
 
@@ -117,9 +121,10 @@ The densest segment is the write flits, at 6 pins a um, which leaves a pitch of 
 Power grid
 ----------
 
-The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the logic and the macros, sparse straps on
-M7 that join M6 to M8 (both run horizontally), and a mesh on M8 and M9. The macros' supply pins are M4 stripes, which
-the M5 straps cross. M9 holds the block's supply pins.
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the logic and the macros, straps on M7 that
+join M6 to M8 (both run horizontally), and a mesh on M8 and M9. The macros' supply pins are M4 stripes. Over each
+macro a grid of its own puts M5 straps every 1.08 um, which take the macro's current from its M4 stripes up to the M6
+straps. M9 holds the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +145,22 @@ the M5 straps cross. M9 holds the block's supply pins.
      - Horizontal
      - 0.288 um
      - 5.4 um
+   * - M5 over macros
+     - Vertical
+     - 0.120 um
+     - 1.08 um
    * - M7
      - Vertical
      - 0.544 um
-     - 21.6 um
+     - 10.8 um
    * - M8
      - Horizontal
-     - 1.6 um
-     - 12.5 um
+     - 2.0 um
+     - 8.0 um
    * - M9
      - Vertical
-     - 1.6 um
-     - 12.5 um
+     - 2.0 um
+     - 8.0 um
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um, because
 the default arrays break the kit's cut spacing there. Straps stop 0.45 um short of the notch edges, so that the
@@ -166,8 +175,14 @@ six of the 4 mW macros and the compressor in its 145 x 145 um quadrant, about 2 
   pitch stands.
 - The rails carry a row's current to the M5 straps. A row draws 0.77 uA a um at 2 W/mm2, so the rails drop well
   under a millivolt between straps.
-- The straps take about 6% of the M5 tracks, 13% of M6 and 6% of M7.
-- M8 and M9 carry power only, so their straps are wide and close. Each supply has 13% of each layer.
+- The straps take about 6% of the M5 tracks, 13% of M6 and 10% of M7.
+- M8 and M9 carry power only, so their straps are wide and close. Each supply has 25% of each layer. At an 8 um pitch
+  every 16 um bump pad covers two straps of its net.
+- Run r03, with M7 every 21.6 um, M8 and M9 at 1.6 um every 12.5 um and only the core grid's M5 over the macros,
+  dropped 3.46% on VDD and 4.35% on VSS at the regfile by the inner corner. The VSS pads there covered one strap
+  each, and the regfile's M4 stripes met one or two M5 straps a net. An estimate on the r03 layout with the sign-off
+  power of each instance and the same sheet and via resistances read 4.4% and 4.9% for that grid, 2.4% and 2.6% with
+  the new M8, M9 and macro straps, and 1.3% and 1.6% with M7 every 10.8 um as well, so all three changes stand.
 
 Bump assumption
 ~~~~~~~~~~~~~~~

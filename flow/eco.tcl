@@ -64,8 +64,11 @@ if {!$clean} {
     repair_design
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin 5
     set_dont_use $hold_cells
+    # A hold buffer can land far from its load, so slew and load are repaired
+    # once more after it.
+    repair_design
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -13,6 +13,11 @@ set pin_channel 20.0
 set channel_least 18.0
 set placed {}
 
+# Macros stacked in a column keep a gap of 20 M4 tracks. Abutted, the lowest
+# pin of the upper macro lies 48 nm above the lower one, and the router's
+# access to it breaks the M4 spacing rule.
+set stack_gap 0.96
+
 # A bank is named u_bankN, or g_bank[N].u_bank where a generate loop makes it.
 proc place_unit_macro {unit bank x y orient} {
     upvar #0 placed placed
@@ -48,7 +53,7 @@ proc check_channel {what width} {
 # edge. The write buffer column stands back to back with them and faces the
 # scheduler write pins on the notch west edge.
 set upper [expr {$core_top - $ram_height}]
-set lower [expr {$core_top - 2 * $ram_height}]
+set lower [expr {$core_top - 2 * $ram_height - $stack_gap}]
 set staging_west $core_left
 set staging_east [expr {$staging_west + $ram_width + $pin_channel}]
 set buffer_column [expr {$staging_east + $ram_width}]
@@ -67,12 +72,12 @@ place_unit_macro u_cwb u_bank_hi $buffer_column $lower MY
 set host_strip 20.0
 set queue_west [expr {$core_left + $host_strip}]
 set queue_east [expr {$queue_west + $ram_width + $pin_channel}]
-set queue_top [expr {$core_bottom + 2 * $ram_height}]
+set queue_top [expr {$core_bottom + 2 * $ram_height + $stack_gap}]
 
 place_unit_macro u_return_queue u_bank0 $queue_west $core_bottom MY
 place_unit_macro u_return_queue u_bank1 $queue_east $core_bottom R0
-place_unit_macro u_return_queue u_bank2 $queue_west [expr {$core_bottom + $ram_height}] MY
-place_unit_macro u_return_queue u_bank3 $queue_east [expr {$core_bottom + $ram_height}] R0
+place_unit_macro u_return_queue u_bank2 $queue_west [expr {$core_bottom + $ram_height + $stack_gap}] MY
+place_unit_macro u_return_queue u_bank3 $queue_east [expr {$core_bottom + $ram_height + $stack_gap}] R0
 
 # READ ARRIVAL, SOUTH-EAST
 # Reassembly banks fill the south-east corner, bits 255:0 in the west column
@@ -81,12 +86,12 @@ place_unit_macro u_return_queue u_bank3 $queue_east [expr {$core_bottom + $ram_h
 # beneath a band that holds the command and read data port registers.
 set reassembly_east [expr {$core_right - $ram_width}]
 set reassembly_west [expr {$reassembly_east - $pin_channel - $ram_width}]
-set reassembly_top [expr {$core_bottom + 2 * $ram_height}]
+set reassembly_top [expr {$core_bottom + 2 * $ram_height + $stack_gap}]
 
 place_unit_macro u_reassembly u_bank0 $reassembly_west $core_bottom MY
 place_unit_macro u_reassembly u_bank1 $reassembly_east $core_bottom R0
-place_unit_macro u_reassembly u_bank2 $reassembly_west [expr {$core_bottom + $ram_height}] MY
-place_unit_macro u_reassembly u_bank3 $reassembly_east [expr {$core_bottom + $ram_height}] R0
+place_unit_macro u_reassembly u_bank2 $reassembly_west [expr {$core_bottom + $ram_height + $stack_gap}] MY
+place_unit_macro u_reassembly u_bank3 $reassembly_east [expr {$core_bottom + $ram_height + $stack_gap}] R0
 
 set port_band 20.0
 set state_west $inner_x

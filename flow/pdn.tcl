@@ -13,9 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.6 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.6 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.0 -pitch 8.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,10 +40,13 @@ foreach layer [$tech getLayers] {
 }
 
 # MACRO GRID
-# The macros' supply pins are M4 stripes, which the M5 straps of the core
-# grid cross.
+# The macros' supply pins are M4 stripes. Over each macro, M5 straps every
+# 1.08 um take their current up to the M6 straps of the core grid, because
+# the core grid's 5.4 um pitch gave a regfile only one or two straps a net.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.420 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -77,7 +77,7 @@ set horizontal_edge_layers {M5 M7}
 # HOST, WEST EDGE
 # Read return in the south half, requests in the middle, write flits in the
 # north half below the staging banks.
-set west_top [expr {$core_top - 2 * $ram_height - 2.0}]
+set west_top [expr {$core_top - 2 * $ram_height - $stack_gap - 2.0}]
 spread_pins [ports_matching {host_rdata_valid host_rdata_ready host_rdata_tag* host_rdata[[]*}] \
     west [expr {$core_bottom + 4.0}] [expr {$inner_y - 22.0}] $vertical_edge_layers
 spread_pins [ports_matching {host_req_*}] \
@@ -89,7 +89,7 @@ spread_pins [ports_matching {host_wdata_valid host_wdata_ready host_wdata[[]*}] 
 # Control next to the inner corner, then each data half beside the write
 # buffer bank that holds it.
 set notch_top [expr {$core_top - 2.0}]
-set write_control_top [expr {$core_top - 2 * $ram_height - 2.0}]
+set write_control_top [expr {$core_top - 2 * $ram_height - $stack_gap - 2.0}]
 set write_data_middle [expr {$core_top - $ram_height}]
 spread_pins [ports_matching {sch_wr_valid sch_wr_ready sch_wr_addr* sch_wr_flag*}] \
     notch_west [expr {$inner_y + 2.0}] $write_control_top $vertical_edge_layers

@@ -43,6 +43,22 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
     save_stage place_stitched
 }
 
+# PORT BUFFERS
+# Each switching port meets a buffer of its own by its pin. Clock ports and
+# ports held by case analysis are left out. Later repair must neither size
+# nor remove these buffers, which would hand a port to logic again.
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    lappend port_buffers [$inst getName]
+    $inst setDoNotTouch 1
+}
+puts "port buffers: [llength $port_buffers]"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -110,51 +110,51 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 mode = "func"
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M9", 32.252, 17.000], ["M9", 32.252, 21.000], ["M9", 32.252, 25.000], ["M9", 32.252, 29.000], ["M9", 32.252, 33.000], ["M9", 19.752, 17.000], ["M9", 19.752, 21.000], ["M9", 19.752, 25.000], ["M9", 19.752, 29.000], ["M9", 19.752, 33.000],
-  ["M9", 82.252, 17.000], ["M9", 82.252, 21.000], ["M9", 82.252, 25.000], ["M9", 82.252, 29.000], ["M9", 82.252, 33.000], ["M9", 69.752, 17.000], ["M9", 69.752, 21.000], ["M9", 69.752, 25.000], ["M9", 69.752, 29.000], ["M9", 69.752, 33.000],
-  ["M9", 132.252, 17.000], ["M9", 132.252, 21.000], ["M9", 132.252, 25.000], ["M9", 132.252, 29.000], ["M9", 132.252, 33.000], ["M9", 119.752, 17.000], ["M9", 119.752, 21.000], ["M9", 119.752, 25.000], ["M9", 119.752, 29.000], ["M9", 119.752, 33.000],
-  ["M9", 182.252, 17.000], ["M9", 182.252, 21.000], ["M9", 182.252, 25.000], ["M9", 182.252, 29.000], ["M9", 182.252, 33.000], ["M9", 169.752, 17.000], ["M9", 169.752, 21.000], ["M9", 169.752, 25.000], ["M9", 169.752, 29.000], ["M9", 169.752, 33.000],
-  ["M9", 232.252, 17.000], ["M9", 232.252, 21.000], ["M9", 232.252, 25.000], ["M9", 232.252, 29.000], ["M9", 232.252, 33.000], ["M9", 219.752, 17.000], ["M9", 219.752, 21.000], ["M9", 219.752, 25.000], ["M9", 219.752, 29.000], ["M9", 219.752, 33.000],
-  ["M9", 282.252, 17.000], ["M9", 282.252, 21.000], ["M9", 282.252, 25.000], ["M9", 282.252, 29.000], ["M9", 282.252, 33.000], ["M9", 269.752, 17.000], ["M9", 269.752, 21.000], ["M9", 269.752, 25.000], ["M9", 269.752, 29.000], ["M9", 269.752, 33.000],
-  ["M9", 32.252, 67.000], ["M9", 32.252, 71.000], ["M9", 32.252, 75.000], ["M9", 32.252, 79.000], ["M9", 32.252, 83.000], ["M9", 19.752, 67.000], ["M9", 19.752, 71.000], ["M9", 19.752, 75.000], ["M9", 19.752, 79.000], ["M9", 19.752, 83.000],
-  ["M9", 82.252, 67.000], ["M9", 82.252, 71.000], ["M9", 82.252, 75.000], ["M9", 82.252, 79.000], ["M9", 82.252, 83.000], ["M9", 69.752, 67.000], ["M9", 69.752, 71.000], ["M9", 69.752, 75.000], ["M9", 69.752, 79.000], ["M9", 69.752, 83.000],
-  ["M9", 132.252, 67.000], ["M9", 132.252, 71.000], ["M9", 132.252, 75.000], ["M9", 132.252, 79.000], ["M9", 132.252, 83.000], ["M9", 119.752, 67.000], ["M9", 119.752, 71.000], ["M9", 119.752, 75.000], ["M9", 119.752, 79.000], ["M9", 119.752, 83.000],
-  ["M9", 182.252, 67.000], ["M9", 182.252, 71.000], ["M9", 182.252, 75.000], ["M9", 182.252, 79.000], ["M9", 182.252, 83.000], ["M9", 169.752, 67.000], ["M9", 169.752, 71.000], ["M9", 169.752, 75.000], ["M9", 169.752, 79.000], ["M9", 169.752, 83.000],
-  ["M9", 232.252, 67.000], ["M9", 232.252, 71.000], ["M9", 232.252, 75.000], ["M9", 232.252, 79.000], ["M9", 232.252, 83.000], ["M9", 219.752, 67.000], ["M9", 219.752, 71.000], ["M9", 219.752, 75.000], ["M9", 219.752, 79.000], ["M9", 219.752, 83.000],
-  ["M9", 282.252, 67.000], ["M9", 282.252, 71.000], ["M9", 282.252, 75.000], ["M9", 282.252, 79.000], ["M9", 282.252, 83.000], ["M9", 269.752, 67.000], ["M9", 269.752, 71.000], ["M9", 269.752, 75.000], ["M9", 269.752, 79.000], ["M9", 269.752, 83.000],
-  ["M9", 32.252, 117.000], ["M9", 32.252, 121.000], ["M9", 32.252, 125.000], ["M9", 32.252, 129.000], ["M9", 32.252, 133.000], ["M9", 19.752, 117.000], ["M9", 19.752, 121.000], ["M9", 19.752, 125.000], ["M9", 19.752, 129.000], ["M9", 19.752, 133.000],
-  ["M9", 82.252, 117.000], ["M9", 82.252, 121.000], ["M9", 82.252, 125.000], ["M9", 82.252, 129.000], ["M9", 82.252, 133.000], ["M9", 69.752, 117.000], ["M9", 69.752, 121.000], ["M9", 69.752, 125.000], ["M9", 69.752, 129.000], ["M9", 69.752, 133.000],
-  ["M9", 132.252, 117.000], ["M9", 132.252, 121.000], ["M9", 132.252, 125.000], ["M9", 132.252, 129.000], ["M9", 132.252, 133.000], ["M9", 119.752, 117.000], ["M9", 119.752, 121.000], ["M9", 119.752, 125.000], ["M9", 119.752, 129.000], ["M9", 119.752, 133.000],
-  ["M9", 182.252, 117.000], ["M9", 182.252, 121.000], ["M9", 182.252, 125.000], ["M9", 182.252, 129.000], ["M9", 182.252, 133.000], ["M9", 169.752, 117.000], ["M9", 169.752, 121.000], ["M9", 169.752, 125.000], ["M9", 169.752, 129.000], ["M9", 169.752, 133.000],
-  ["M9", 232.252, 117.000], ["M9", 232.252, 121.000], ["M9", 232.252, 125.000], ["M9", 232.252, 129.000], ["M9", 232.252, 133.000], ["M9", 219.752, 117.000], ["M9", 219.752, 121.000], ["M9", 219.752, 125.000], ["M9", 219.752, 129.000], ["M9", 219.752, 133.000],
-  ["M9", 282.252, 117.000], ["M9", 282.252, 121.000], ["M9", 282.252, 125.000], ["M9", 282.252, 129.000], ["M9", 282.252, 133.000], ["M9", 269.752, 117.000], ["M9", 269.752, 121.000], ["M9", 269.752, 125.000], ["M9", 269.752, 129.000], ["M9", 269.752, 133.000],
-  ["M9", 32.252, 167.000], ["M9", 32.252, 171.000], ["M9", 32.252, 175.000], ["M9", 32.252, 179.000], ["M9", 32.252, 183.000], ["M9", 19.752, 167.000], ["M9", 19.752, 171.000], ["M9", 19.752, 175.000], ["M9", 19.752, 179.000], ["M9", 19.752, 183.000],
-  ["M9", 82.252, 167.000], ["M9", 82.252, 171.000], ["M9", 82.252, 175.000], ["M9", 82.252, 179.000], ["M9", 82.252, 183.000], ["M9", 69.752, 167.000], ["M9", 69.752, 171.000], ["M9", 69.752, 175.000], ["M9", 69.752, 179.000], ["M9", 69.752, 183.000],
-  ["M9", 132.252, 167.000], ["M9", 132.252, 171.000], ["M9", 132.252, 175.000], ["M9", 132.252, 179.000], ["M9", 132.252, 183.000], ["M9", 119.752, 167.000], ["M9", 119.752, 171.000], ["M9", 119.752, 175.000], ["M9", 119.752, 179.000], ["M9", 119.752, 183.000],
-  ["M9", 32.252, 217.000], ["M9", 32.252, 221.000], ["M9", 32.252, 225.000], ["M9", 32.252, 229.000], ["M9", 32.252, 233.000], ["M9", 19.752, 217.000], ["M9", 19.752, 221.000], ["M9", 19.752, 225.000], ["M9", 19.752, 229.000], ["M9", 19.752, 233.000],
-  ["M9", 82.252, 217.000], ["M9", 82.252, 221.000], ["M9", 82.252, 225.000], ["M9", 82.252, 229.000], ["M9", 82.252, 233.000], ["M9", 69.752, 217.000], ["M9", 69.752, 221.000], ["M9", 69.752, 225.000], ["M9", 69.752, 229.000], ["M9", 69.752, 233.000],
-  ["M9", 132.252, 217.000], ["M9", 132.252, 221.000], ["M9", 132.252, 225.000], ["M9", 132.252, 229.000], ["M9", 132.252, 233.000], ["M9", 119.752, 217.000], ["M9", 119.752, 221.000], ["M9", 119.752, 225.000], ["M9", 119.752, 229.000], ["M9", 119.752, 233.000],
-  ["M9", 32.252, 267.000], ["M9", 32.252, 271.000], ["M9", 32.252, 275.000], ["M9", 32.252, 279.000], ["M9", 32.252, 283.000], ["M9", 19.752, 267.000], ["M9", 19.752, 271.000], ["M9", 19.752, 275.000], ["M9", 19.752, 279.000], ["M9", 19.752, 283.000],
-  ["M9", 82.252, 267.000], ["M9", 82.252, 271.000], ["M9", 82.252, 275.000], ["M9", 82.252, 279.000], ["M9", 82.252, 283.000], ["M9", 69.752, 267.000], ["M9", 69.752, 271.000], ["M9", 69.752, 275.000], ["M9", 69.752, 279.000], ["M9", 69.752, 283.000],
-  ["M9", 132.252, 267.000], ["M9", 132.252, 271.000], ["M9", 132.252, 275.000], ["M9", 132.252, 279.000], ["M9", 132.252, 283.000], ["M9", 119.752, 267.000], ["M9", 119.752, 271.000], ["M9", 119.752, 275.000], ["M9", 119.752, 279.000], ["M9", 119.752, 283.000],
+  ["M9", 32.052, 17.000], ["M9", 32.052, 21.000], ["M9", 32.052, 25.000], ["M9", 32.052, 29.000], ["M9", 32.052, 33.000], ["M9", 24.052, 17.000], ["M9", 24.052, 21.000], ["M9", 24.052, 25.000], ["M9", 24.052, 29.000], ["M9", 24.052, 33.000],
+  ["M9", 80.052, 17.000], ["M9", 80.052, 21.000], ["M9", 80.052, 25.000], ["M9", 80.052, 29.000], ["M9", 80.052, 33.000], ["M9", 72.052, 17.000], ["M9", 72.052, 21.000], ["M9", 72.052, 25.000], ["M9", 72.052, 29.000], ["M9", 72.052, 33.000],
+  ["M9", 128.052, 17.000], ["M9", 128.052, 21.000], ["M9", 128.052, 25.000], ["M9", 128.052, 29.000], ["M9", 128.052, 33.000], ["M9", 120.052, 17.000], ["M9", 120.052, 21.000], ["M9", 120.052, 25.000], ["M9", 120.052, 29.000], ["M9", 120.052, 33.000],
+  ["M9", 176.052, 17.000], ["M9", 176.052, 21.000], ["M9", 176.052, 25.000], ["M9", 176.052, 29.000], ["M9", 176.052, 33.000], ["M9", 168.052, 17.000], ["M9", 168.052, 21.000], ["M9", 168.052, 25.000], ["M9", 168.052, 29.000], ["M9", 168.052, 33.000],
+  ["M9", 232.052, 17.000], ["M9", 232.052, 21.000], ["M9", 232.052, 25.000], ["M9", 232.052, 29.000], ["M9", 232.052, 33.000], ["M9", 224.052, 17.000], ["M9", 224.052, 21.000], ["M9", 224.052, 25.000], ["M9", 224.052, 29.000], ["M9", 224.052, 33.000],
+  ["M9", 280.052, 17.000], ["M9", 280.052, 21.000], ["M9", 280.052, 25.000], ["M9", 280.052, 29.000], ["M9", 280.052, 33.000], ["M9", 272.052, 17.000], ["M9", 272.052, 21.000], ["M9", 272.052, 25.000], ["M9", 272.052, 29.000], ["M9", 272.052, 33.000],
+  ["M9", 32.052, 67.000], ["M9", 32.052, 71.000], ["M9", 32.052, 75.000], ["M9", 32.052, 79.000], ["M9", 32.052, 83.000], ["M9", 24.052, 67.000], ["M9", 24.052, 71.000], ["M9", 24.052, 75.000], ["M9", 24.052, 79.000], ["M9", 24.052, 83.000],
+  ["M9", 80.052, 67.000], ["M9", 80.052, 71.000], ["M9", 80.052, 75.000], ["M9", 80.052, 79.000], ["M9", 80.052, 83.000], ["M9", 72.052, 67.000], ["M9", 72.052, 71.000], ["M9", 72.052, 75.000], ["M9", 72.052, 79.000], ["M9", 72.052, 83.000],
+  ["M9", 128.052, 67.000], ["M9", 128.052, 71.000], ["M9", 128.052, 75.000], ["M9", 128.052, 79.000], ["M9", 128.052, 83.000], ["M9", 120.052, 67.000], ["M9", 120.052, 71.000], ["M9", 120.052, 75.000], ["M9", 120.052, 79.000], ["M9", 120.052, 83.000],
+  ["M9", 176.052, 67.000], ["M9", 176.052, 71.000], ["M9", 176.052, 75.000], ["M9", 176.052, 79.000], ["M9", 176.052, 83.000], ["M9", 168.052, 67.000], ["M9", 168.052, 71.000], ["M9", 168.052, 75.000], ["M9", 168.052, 79.000], ["M9", 168.052, 83.000],
+  ["M9", 232.052, 67.000], ["M9", 232.052, 71.000], ["M9", 232.052, 75.000], ["M9", 232.052, 79.000], ["M9", 232.052, 83.000], ["M9", 224.052, 67.000], ["M9", 224.052, 71.000], ["M9", 224.052, 75.000], ["M9", 224.052, 79.000], ["M9", 224.052, 83.000],
+  ["M9", 280.052, 67.000], ["M9", 280.052, 71.000], ["M9", 280.052, 75.000], ["M9", 280.052, 79.000], ["M9", 280.052, 83.000], ["M9", 272.052, 67.000], ["M9", 272.052, 71.000], ["M9", 272.052, 75.000], ["M9", 272.052, 79.000], ["M9", 272.052, 83.000],
+  ["M9", 32.052, 117.000], ["M9", 32.052, 121.000], ["M9", 32.052, 125.000], ["M9", 32.052, 129.000], ["M9", 32.052, 133.000], ["M9", 24.052, 117.000], ["M9", 24.052, 121.000], ["M9", 24.052, 125.000], ["M9", 24.052, 129.000], ["M9", 24.052, 133.000],
+  ["M9", 80.052, 117.000], ["M9", 80.052, 121.000], ["M9", 80.052, 125.000], ["M9", 80.052, 129.000], ["M9", 80.052, 133.000], ["M9", 72.052, 117.000], ["M9", 72.052, 121.000], ["M9", 72.052, 125.000], ["M9", 72.052, 129.000], ["M9", 72.052, 133.000],
+  ["M9", 128.052, 117.000], ["M9", 128.052, 121.000], ["M9", 128.052, 125.000], ["M9", 128.052, 129.000], ["M9", 128.052, 133.000], ["M9", 120.052, 117.000], ["M9", 120.052, 121.000], ["M9", 120.052, 125.000], ["M9", 120.052, 129.000], ["M9", 120.052, 133.000],
+  ["M9", 176.052, 117.000], ["M9", 176.052, 121.000], ["M9", 176.052, 125.000], ["M9", 176.052, 129.000], ["M9", 176.052, 133.000], ["M9", 168.052, 117.000], ["M9", 168.052, 121.000], ["M9", 168.052, 125.000], ["M9", 168.052, 129.000], ["M9", 168.052, 133.000],
+  ["M9", 232.052, 117.000], ["M9", 232.052, 121.000], ["M9", 232.052, 125.000], ["M9", 232.052, 129.000], ["M9", 232.052, 133.000], ["M9", 224.052, 117.000], ["M9", 224.052, 121.000], ["M9", 224.052, 125.000], ["M9", 224.052, 129.000], ["M9", 224.052, 133.000],
+  ["M9", 280.052, 117.000], ["M9", 280.052, 121.000], ["M9", 280.052, 125.000], ["M9", 280.052, 129.000], ["M9", 280.052, 133.000], ["M9", 272.052, 117.000], ["M9", 272.052, 121.000], ["M9", 272.052, 125.000], ["M9", 272.052, 129.000], ["M9", 272.052, 133.000],
+  ["M9", 32.052, 167.000], ["M9", 32.052, 171.000], ["M9", 32.052, 175.000], ["M9", 32.052, 179.000], ["M9", 32.052, 183.000], ["M9", 24.052, 167.000], ["M9", 24.052, 171.000], ["M9", 24.052, 175.000], ["M9", 24.052, 179.000], ["M9", 24.052, 183.000],
+  ["M9", 80.052, 167.000], ["M9", 80.052, 171.000], ["M9", 80.052, 175.000], ["M9", 80.052, 179.000], ["M9", 80.052, 183.000], ["M9", 72.052, 167.000], ["M9", 72.052, 171.000], ["M9", 72.052, 175.000], ["M9", 72.052, 179.000], ["M9", 72.052, 183.000],
+  ["M9", 128.052, 167.000], ["M9", 128.052, 171.000], ["M9", 128.052, 175.000], ["M9", 128.052, 179.000], ["M9", 128.052, 183.000], ["M9", 120.052, 167.000], ["M9", 120.052, 171.000], ["M9", 120.052, 175.000], ["M9", 120.052, 179.000], ["M9", 120.052, 183.000],
+  ["M9", 32.052, 217.000], ["M9", 32.052, 221.000], ["M9", 32.052, 225.000], ["M9", 32.052, 229.000], ["M9", 32.052, 233.000], ["M9", 24.052, 217.000], ["M9", 24.052, 221.000], ["M9", 24.052, 225.000], ["M9", 24.052, 229.000], ["M9", 24.052, 233.000],
+  ["M9", 80.052, 217.000], ["M9", 80.052, 221.000], ["M9", 80.052, 225.000], ["M9", 80.052, 229.000], ["M9", 80.052, 233.000], ["M9", 72.052, 217.000], ["M9", 72.052, 221.000], ["M9", 72.052, 225.000], ["M9", 72.052, 229.000], ["M9", 72.052, 233.000],
+  ["M9", 128.052, 217.000], ["M9", 128.052, 221.000], ["M9", 128.052, 225.000], ["M9", 128.052, 229.000], ["M9", 128.052, 233.000], ["M9", 120.052, 217.000], ["M9", 120.052, 221.000], ["M9", 120.052, 225.000], ["M9", 120.052, 229.000], ["M9", 120.052, 233.000],
+  ["M9", 32.052, 267.000], ["M9", 32.052, 271.000], ["M9", 32.052, 275.000], ["M9", 32.052, 279.000], ["M9", 32.052, 283.000], ["M9", 24.052, 267.000], ["M9", 24.052, 271.000], ["M9", 24.052, 275.000], ["M9", 24.052, 279.000], ["M9", 24.052, 283.000],
+  ["M9", 80.052, 267.000], ["M9", 80.052, 271.000], ["M9", 80.052, 275.000], ["M9", 80.052, 279.000], ["M9", 80.052, 283.000], ["M9", 72.052, 267.000], ["M9", 72.052, 271.000], ["M9", 72.052, 275.000], ["M9", 72.052, 279.000], ["M9", 72.052, 283.000],
+  ["M9", 128.052, 267.000], ["M9", 128.052, 271.000], ["M9", 128.052, 275.000], ["M9", 128.052, 279.000], ["M9", 128.052, 283.000], ["M9", 120.052, 267.000], ["M9", 120.052, 271.000], ["M9", 120.052, 275.000], ["M9", 120.052, 279.000], ["M9", 120.052, 283.000],
 ]
 sources.VSS = [
-  ["M9", 54.052, 42.000], ["M9", 54.052, 46.000], ["M9", 54.052, 50.000], ["M9", 54.052, 54.000], ["M9", 54.052, 58.000],
-  ["M9", 104.052, 42.000], ["M9", 104.052, 46.000], ["M9", 104.052, 50.000], ["M9", 104.052, 54.000], ["M9", 104.052, 58.000],
-  ["M9", 154.052, 42.000], ["M9", 154.052, 46.000], ["M9", 154.052, 50.000], ["M9", 154.052, 54.000], ["M9", 154.052, 58.000],
-  ["M9", 204.052, 42.000], ["M9", 204.052, 46.000], ["M9", 204.052, 50.000], ["M9", 204.052, 54.000], ["M9", 204.052, 58.000],
-  ["M9", 254.052, 42.000], ["M9", 254.052, 46.000], ["M9", 254.052, 50.000], ["M9", 254.052, 54.000], ["M9", 254.052, 58.000],
-  ["M9", 304.052, 42.000], ["M9", 304.052, 46.000], ["M9", 304.052, 50.000], ["M9", 304.052, 54.000], ["M9", 304.052, 58.000],
-  ["M9", 54.052, 92.000], ["M9", 54.052, 96.000], ["M9", 54.052, 100.000], ["M9", 54.052, 104.000], ["M9", 54.052, 108.000],
-  ["M9", 104.052, 92.000], ["M9", 104.052, 96.000], ["M9", 104.052, 100.000], ["M9", 104.052, 104.000], ["M9", 104.052, 108.000],
-  ["M9", 154.052, 92.000], ["M9", 154.052, 96.000], ["M9", 154.052, 100.000], ["M9", 154.052, 104.000], ["M9", 154.052, 108.000],
-  ["M9", 204.052, 92.000], ["M9", 204.052, 96.000], ["M9", 204.052, 100.000], ["M9", 204.052, 104.000], ["M9", 204.052, 108.000],
-  ["M9", 254.052, 92.000], ["M9", 254.052, 96.000], ["M9", 254.052, 100.000], ["M9", 254.052, 104.000], ["M9", 254.052, 108.000],
-  ["M9", 304.052, 92.000], ["M9", 304.052, 96.000], ["M9", 304.052, 100.000], ["M9", 304.052, 104.000], ["M9", 304.052, 108.000],
-  ["M9", 54.052, 142.000], ["M9", 54.052, 146.000], ["M9", 54.052, 150.000], ["M9", 54.052, 154.000], ["M9", 54.052, 158.000],
-  ["M9", 104.052, 142.000], ["M9", 104.052, 146.000], ["M9", 104.052, 150.000], ["M9", 104.052, 154.000], ["M9", 104.052, 158.000],
-  ["M9", 54.052, 192.000], ["M9", 54.052, 196.000], ["M9", 54.052, 200.000], ["M9", 54.052, 204.000], ["M9", 54.052, 208.000],
-  ["M9", 104.052, 192.000], ["M9", 104.052, 196.000], ["M9", 104.052, 200.000], ["M9", 104.052, 204.000], ["M9", 104.052, 208.000],
-  ["M9", 54.052, 242.000], ["M9", 54.052, 246.000], ["M9", 54.052, 250.000], ["M9", 54.052, 254.000], ["M9", 54.052, 258.000],
-  ["M9", 104.052, 242.000], ["M9", 104.052, 246.000], ["M9", 104.052, 250.000], ["M9", 104.052, 254.000], ["M9", 104.052, 258.000],
+  ["M9", 52.052, 42.000], ["M9", 52.052, 46.000], ["M9", 52.052, 50.000], ["M9", 52.052, 54.000], ["M9", 52.052, 58.000], ["M9", 44.052, 42.000], ["M9", 44.052, 46.000], ["M9", 44.052, 50.000], ["M9", 44.052, 54.000], ["M9", 44.052, 58.000],
+  ["M9", 100.052, 42.000], ["M9", 100.052, 46.000], ["M9", 100.052, 50.000], ["M9", 100.052, 54.000], ["M9", 100.052, 58.000], ["M9", 92.052, 42.000], ["M9", 92.052, 46.000], ["M9", 92.052, 50.000], ["M9", 92.052, 54.000], ["M9", 92.052, 58.000],
+  ["M9", 156.052, 42.000], ["M9", 156.052, 46.000], ["M9", 156.052, 50.000], ["M9", 156.052, 54.000], ["M9", 156.052, 58.000], ["M9", 148.052, 42.000], ["M9", 148.052, 46.000], ["M9", 148.052, 50.000], ["M9", 148.052, 54.000], ["M9", 148.052, 58.000],
+  ["M9", 204.052, 42.000], ["M9", 204.052, 46.000], ["M9", 204.052, 50.000], ["M9", 204.052, 54.000], ["M9", 204.052, 58.000], ["M9", 196.052, 42.000], ["M9", 196.052, 46.000], ["M9", 196.052, 50.000], ["M9", 196.052, 54.000], ["M9", 196.052, 58.000],
+  ["M9", 252.052, 42.000], ["M9", 252.052, 46.000], ["M9", 252.052, 50.000], ["M9", 252.052, 54.000], ["M9", 252.052, 58.000], ["M9", 244.052, 42.000], ["M9", 244.052, 46.000], ["M9", 244.052, 50.000], ["M9", 244.052, 54.000], ["M9", 244.052, 58.000],
+  ["M9", 300.052, 42.000], ["M9", 300.052, 46.000], ["M9", 300.052, 50.000], ["M9", 300.052, 54.000], ["M9", 300.052, 58.000], ["M9", 292.052, 42.000], ["M9", 292.052, 46.000], ["M9", 292.052, 50.000], ["M9", 292.052, 54.000], ["M9", 292.052, 58.000],
+  ["M9", 52.052, 92.000], ["M9", 52.052, 96.000], ["M9", 52.052, 100.000], ["M9", 52.052, 104.000], ["M9", 52.052, 108.000], ["M9", 44.052, 92.000], ["M9", 44.052, 96.000], ["M9", 44.052, 100.000], ["M9", 44.052, 104.000], ["M9", 44.052, 108.000],
+  ["M9", 100.052, 92.000], ["M9", 100.052, 96.000], ["M9", 100.052, 100.000], ["M9", 100.052, 104.000], ["M9", 100.052, 108.000], ["M9", 92.052, 92.000], ["M9", 92.052, 96.000], ["M9", 92.052, 100.000], ["M9", 92.052, 104.000], ["M9", 92.052, 108.000],
+  ["M9", 156.052, 92.000], ["M9", 156.052, 96.000], ["M9", 156.052, 100.000], ["M9", 156.052, 104.000], ["M9", 156.052, 108.000], ["M9", 148.052, 92.000], ["M9", 148.052, 96.000], ["M9", 148.052, 100.000], ["M9", 148.052, 104.000], ["M9", 148.052, 108.000],
+  ["M9", 204.052, 92.000], ["M9", 204.052, 96.000], ["M9", 204.052, 100.000], ["M9", 204.052, 104.000], ["M9", 204.052, 108.000], ["M9", 196.052, 92.000], ["M9", 196.052, 96.000], ["M9", 196.052, 100.000], ["M9", 196.052, 104.000], ["M9", 196.052, 108.000],
+  ["M9", 252.052, 92.000], ["M9", 252.052, 96.000], ["M9", 252.052, 100.000], ["M9", 252.052, 104.000], ["M9", 252.052, 108.000], ["M9", 244.052, 92.000], ["M9", 244.052, 96.000], ["M9", 244.052, 100.000], ["M9", 244.052, 104.000], ["M9", 244.052, 108.000],
+  ["M9", 300.052, 92.000], ["M9", 300.052, 96.000], ["M9", 300.052, 100.000], ["M9", 300.052, 104.000], ["M9", 300.052, 108.000], ["M9", 292.052, 92.000], ["M9", 292.052, 96.000], ["M9", 292.052, 100.000], ["M9", 292.052, 104.000], ["M9", 292.052, 108.000],
+  ["M9", 52.052, 142.000], ["M9", 52.052, 146.000], ["M9", 52.052, 150.000], ["M9", 52.052, 154.000], ["M9", 52.052, 158.000], ["M9", 44.052, 142.000], ["M9", 44.052, 146.000], ["M9", 44.052, 150.000], ["M9", 44.052, 154.000], ["M9", 44.052, 158.000],
+  ["M9", 100.052, 142.000], ["M9", 100.052, 146.000], ["M9", 100.052, 150.000], ["M9", 100.052, 154.000], ["M9", 100.052, 158.000], ["M9", 92.052, 142.000], ["M9", 92.052, 146.000], ["M9", 92.052, 150.000], ["M9", 92.052, 154.000], ["M9", 92.052, 158.000],
+  ["M9", 52.052, 192.000], ["M9", 52.052, 196.000], ["M9", 52.052, 200.000], ["M9", 52.052, 204.000], ["M9", 52.052, 208.000], ["M9", 44.052, 192.000], ["M9", 44.052, 196.000], ["M9", 44.052, 200.000], ["M9", 44.052, 204.000], ["M9", 44.052, 208.000],
+  ["M9", 100.052, 192.000], ["M9", 100.052, 196.000], ["M9", 100.052, 200.000], ["M9", 100.052, 204.000], ["M9", 100.052, 208.000], ["M9", 92.052, 192.000], ["M9", 92.052, 196.000], ["M9", 92.052, 200.000], ["M9", 92.052, 204.000], ["M9", 92.052, 208.000],
+  ["M9", 52.052, 242.000], ["M9", 52.052, 246.000], ["M9", 52.052, 250.000], ["M9", 52.052, 254.000], ["M9", 52.052, 258.000], ["M9", 44.052, 242.000], ["M9", 44.052, 246.000], ["M9", 44.052, 250.000], ["M9", 44.052, 254.000], ["M9", 44.052, 258.000],
+  ["M9", 100.052, 242.000], ["M9", 100.052, 246.000], ["M9", 100.052, 250.000], ["M9", 100.052, 254.000], ["M9", 100.052, 258.000], ["M9", 92.052, 242.000], ["M9", 92.052, 246.000], ["M9", 92.052, 250.000], ["M9", 92.052, 254.000], ["M9", 92.052, 258.000],
 ]

@@ -18,6 +18,8 @@ MACRO_COUNT := 16
 SIGNOFF_CONFIG := signoff/lpc.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/lpc
+# A whole run that is to renew runs/signoff.csv takes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_DIR ?= build/ci
 CHECK_DIR ?= $(CI_DIR)
@@ -70,7 +72,7 @@ signoff: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 slvt-share: $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF)

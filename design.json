@@ -3,6 +3,7 @@
   "files": [
     "rtl/lpc_sync.sv",
     "rtl/lpc_clock_mux.sv",
+    "rtl/lpc_test_bypass.sv",
     "rtl/lpc_clock_gate.sv",
     "rtl/lpc_sram_64x256.sv",
     "rtl/lpc_rf_64x64.sv",

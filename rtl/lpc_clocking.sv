@@ -149,16 +149,67 @@ module lpc_clocking (
     cfg_reset_n_q <= cfg_sync_n;
   end
 
-  // Test mode takes the reset ports directly, so that capture can control them.
-  assign mc_rst = test_mode ? ~rst_mc_n : ~mc_reset_n_q;
-  assign dfi_rst = test_mode ? ~rst_dfi_n : ~dfi_reset_n_q;
-  assign cfg_rst = test_mode ? ~rst_cfg_n : ~cfg_reset_n_q;
+  // TEST BYPASS
+  // Test mode takes the reset ports directly, so that capture can control them. Each bypass is a mux cell of its
+  // own, because synthesis folded a plain mux into the logic beside it with a consensus term, through which the raw
+  // reset still reached registers structurally.
+  logic mc_reset_n;
+  logic dfi_reset_n;
+  logic cfg_reset_n;
+  logic mc_run;
+  logic dfi_run;
+  logic cfg_run;
+
+  lpc_test_bypass u_mc_reset_bypass (
+    .functional(mc_reset_n_q),
+    .test      (rst_mc_n),
+    .test_mode (test_mode),
+    .out       (mc_reset_n)
+  );
+
+  lpc_test_bypass u_dfi_reset_bypass (
+    .functional(dfi_reset_n_q),
+    .test      (rst_dfi_n),
+    .test_mode (test_mode),
+    .out       (dfi_reset_n)
+  );
+
+  lpc_test_bypass u_cfg_reset_bypass (
+    .functional(cfg_reset_n_q),
+    .test      (rst_cfg_n),
+    .test_mode (test_mode),
+    .out       (cfg_reset_n)
+  );
 
   // Readies fall with the synchronizer's last stage, one cycle before the reset register, and rise with the
   // reset register, when the reset ends.
-  assign mc_hold = test_mode ? ~rst_mc_n : ~(mc_sync_n & mc_reset_n_q);
-  assign dfi_hold = test_mode ? ~rst_dfi_n : ~(dfi_sync_n & dfi_reset_n_q);
-  assign cfg_hold = test_mode ? ~rst_cfg_n : ~(cfg_sync_n & cfg_reset_n_q);
+  lpc_test_bypass u_mc_hold_bypass (
+    .functional(mc_sync_n & mc_reset_n_q),
+    .test      (rst_mc_n),
+    .test_mode (test_mode),
+    .out       (mc_run)
+  );
+
+  lpc_test_bypass u_dfi_hold_bypass (
+    .functional(dfi_sync_n & dfi_reset_n_q),
+    .test      (rst_dfi_n),
+    .test_mode (test_mode),
+    .out       (dfi_run)
+  );
+
+  lpc_test_bypass u_cfg_hold_bypass (
+    .functional(cfg_sync_n & cfg_reset_n_q),
+    .test      (rst_cfg_n),
+    .test_mode (test_mode),
+    .out       (cfg_run)
+  );
+
+  assign mc_rst = ~mc_reset_n;
+  assign dfi_rst = ~dfi_reset_n;
+  assign cfg_rst = ~cfg_reset_n;
+  assign mc_hold = ~mc_run;
+  assign dfi_hold = ~dfi_run;
+  assign cfg_hold = ~cfg_run;
 
   // DIVIDER SYNC CHECK
   logic sync_in_phase;

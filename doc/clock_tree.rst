@@ -45,15 +45,15 @@ estimate their pins came out at 273 to 304 ps at SS, against 261 to 272 ps with 
 macros therefore stay on the net.
 
 The macros are not clocked early. Their pins lie within the register window at both corners (table below), and hold
-at the SRAM inputs is met by delay cells instead. The last run added about 12,100 hold cells over the tree, routing
-and ECO stages. Their chains end at about 7,900 pins, 1,842 of them macro inputs.
+at the SRAM inputs is met by delay cells instead. Run r05 holds 15,932 hold cells from the tree, routing and
+ECO stages. In r03 there were about 12,100, whose chains ended at about 7,900 pins, 1,842 of them macro inputs.
 
 Insertion and skew
 ------------------
 
-The figures come from the routed and filled database of the last run, with the flow's own extraction and no OCV
-derate, one corner a session. Latency counts from the clk_mc port. Clock gates are not counted as sinks, and the
-macro clock pins count in clk_mc.
+The figures come from the routed and filled database of run r05, with the parasitics of its sign-off run and no OCV
+derate, one corner a session (``doc/reports/clock_SS.txt`` and ``clock_FF.txt``). Latency counts from the clk_mc
+port. Clock gates are not counted as sinks, and the macro clock pins count in clk_mc.
 
 .. list-table::
    :header-rows: 1
@@ -65,47 +65,47 @@ macro clock pins count in clk_mc.
      - FF earliest / mean / latest (ps)
      - FF skew (ps)
    * - clk_mc
-     - 17,518
-     - 262.1 / 276.3 / 301.8
-     - 39.7
-     - 168.6 / 181.8 / 200.9
-     - 32.3
+     - 17,519
+     - 249.4 / 265.4 / 284.2
+     - 34.8
+     - 159.6 / 173.5 / 192.9
+     - 33.4
    * - clk_dfi
-     - 1,774
-     - 253.5 / 268.8 / 277.3
-     - 23.8
-     - 167.7 / 176.9 / 186.2
-     - 18.5
+     - 1,775
+     - 246.0 / 260.1 / 268.1
+     - 22.1
+     - 158.9 / 170.8 / 179.0
+     - 20.0
    * - clk_cfg
-     - 423
-     - 276.3 / 279.7 / 282.6
-     - 6.2
-     - 180.9 / 184.5 / 187.3
-     - 6.4
+     - 424
+     - 257.3 / 259.2 / 260.7
+     - 3.4
+     - 166.4 / 168.5 / 169.9
+     - 3.5
    * - clk_mc and clk_dfi
-     - 19,292
-     - 253.5 / 275.6 / 301.8
-     - 48.3
-     - 167.7 / 181.4 / 200.9
-     - 33.3
+     - 19,294
+     - 246.0 / 264.9 / 284.2
+     - 38.2
+     - 158.9 / 173.2 / 192.9
+     - 34.0
    * - Macro clock pins
      - 18
-     - 265.4 / - / 298.7
-     - 33.3
-     - 176.9 / - / 196.4
-     - 19.5
+     - 258.5 / - / 284.2
+     - 25.7
+     - 168.3 / - / 192.9
+     - 24.6
 
 Every clock lies within the specification's insertion limits (350 ps for clk_mc, 420 ps for the divided clocks) and
-its 80 ps skew window, and so do clk_mc and clk_dfi together. The common mean is about 276 ps at SS, below the 340 ps
+its 80 ps skew window, and so do clk_mc and clk_dfi together. The common mean is about 265 ps at SS, below the 340 ps
 of the specification's insertion budget (Clocks, Insertion budget), whose segments still describe divider registers
 behind bypass muxes at the inner corner. With the divided clocks taken from gates on the root, no trunk to the inner
-corner is needed, and clk_dfi sits 8 ps ahead of the clk_mc mean with no balancing of its own.
+corner is needed, and clk_dfi sits 5 ps ahead of the clk_mc mean with no balancing of its own.
 
 What was not measured
 ---------------------
 
-- Clock slew at the typical corner, which sign-off limits to 60 ps on ASAP7. The tree builder aims at 33 ps at the
-  registers at SS, and reported at most 40 ps after the build.
+- Clock slew, which the SDC does not limit, by a report of our own. Sign-off's ``clocks`` check read at most 49 ps at
+  the typical corner in run r05, against its 60 ps on ASAP7.
 - The tree in shift mode, where clk_scan passes the same root mux and every clock gate is held open by its test
   enable.
 - Insertion and skew with sign-off's own parasitics and derates. The clock report of the sign-off target reads them

@@ -38,8 +38,9 @@ named by their plusargs (Verification).
    * - R5
      - high
      - A request accepted at the same edge that clears it under a synchronized reset
-     - Readies held low from one cycle before the domain clears until after it leaves reset
-     - Bench reset runs, which check every ready each cycle
+     - Readies held low from one cycle before the domain clears until after it leaves reset, taken from the last
+       synchronizer stage and a reset register behind it
+     - Bench reset runs, which check every ready each cycle; sign-off ``crossings``
    * - R6
      - high
      - Old read data lands in a reused entry after rst_mc_n, or entries stay open forever after rst_dfi_n
@@ -78,8 +79,9 @@ named by their plusargs (Verification).
    * - R13
      - medium
      - Static drop over 3% in the write path with one source point a bump
-     - M7 straps, each bump as its pad footprint, strap pitch set from the write path's density
-     - ``signoff`` ir with the bump sources
+     - M7 straps every 10.8 um, M8 and M9 straps under every pad twice, M5 every 1.08 um over the macros, each bump as
+       its pad footprint
+     - ``signoff`` ir with the bump sources (r03 missed at 3.46% and 4.35%; the grid was made denser for r05)
    * - S1
      - high
      - Two reads hit one slot, the first clears a single forward bit, the slot is freed and reused, and the second read

@@ -2,3 +2,5 @@ run,commit,stage,die_um,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc
 r01_place_290,392e025,place,290,71278,50.2,0.0,-8.3,0,,13580,58.4,ADDRESS_MATCH_DEPTH 48; hold before the clock tree; overflow from a trial global route
 r02_place_310,dc846bf,place,310,68032,52.2,0.0,-8.3,,,13072,49.6,ADDRESS_MATCH_DEPTH 32; utilization at floorplan; hold before the clock tree
 r03_route_310,3053301,signoff,310,86323,55.3,0.0,6.9,1,9,13859,51.8,current RTL; WNS and hold from the sign-off slack check; overflow from the last global route round; DRC from the sign-off routing check
+r04_route_310,d04cc89,route,310,,52.8,0.0,5.0,0,0,,,RTL 3a9e3c3; flow figures after the ECO; crossings failed on a folded reset bypass; ir 1.17% VDD 1.85% VSS
+r05_signoff_310,8fb91a4,signoff,310,92337,68.0,0.0,6.2,0,0,14264.6,52.4,make signoff on a clean checkout; SIGNOFF PASS; WNS and hold from the sign-off slack check

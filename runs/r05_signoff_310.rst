@@ -7,7 +7,9 @@ and GDS, ran the whole sign-off command in both modes at SS, TT and FF, and then
 DEF was byte for byte the one that the working tree's build had made with the same thread counts.
 
 The sign-off command ended SIGNOFF PASS with 27 checks passed. Lock had nothing to compare beside the clean clone,
-and record wrote ``runs/signoff.csv``. The excerpt is ``doc/reports/signoff_r05.txt``.
+and record wrote ``runs/signoff.csv``. A second whole run on the same build, from a checkout of ``3ea95af`` that has
+the lock folder beside it and the committed record, ended SIGNOFF PASS with 29 checks passed, lock and record (19
+figures within 2%) among them. The excerpt of both is ``doc/reports/signoff_r05.txt``.
 
 .. list-table::
    :header-rows: 1

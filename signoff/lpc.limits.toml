@@ -73,3 +73,10 @@ max = 12
 [[goal]]
 figure = "bench_second_fetch_cycles"
 max = 6
+
+# OUTLINE
+# Fixed at RTL freeze: a 300 x 300 um bounding box whose north-east 150 x 150 um quarter is the notch. The
+# frozen netlist with its scan flops and taps, and the 16 macros, fill 53% of the L's core at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 90000

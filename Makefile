@@ -78,7 +78,7 @@ slvt-share: $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF)
 
 floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # CONTINUOUS INTEGRATION
@@ -108,7 +108,7 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/signoff-early
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 clean:

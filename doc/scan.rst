@@ -158,8 +158,8 @@ flops of chain 3 swapped (``tests/scan/break_chain.py``, options in ``SCAN_BREAK
 Floorplan and scan targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/check_floorplan.py`` reads a placed DEF, the platform's LEF files and the flow scripts, and holds them to
-these rules:
+``scripts/check_floorplan.py`` reads a placed DEF, the floorplan's DEF, the platform's LEF files and the flow scripts,
+and holds them to these rules:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,8 @@ these rules:
      - The north-east quarter, found from the die polygon or from the hard placement blockage at the die's north-east
        corner
    * - Utilization of the L
-     - Cells and macros over the core of the L, 53% within 3 points
+     - Cells and macros over the core of the L at the floorplan (the scan netlist and the taps, no tree or repair
+       buffer), 53% within 1 point. The utilization of the placed or final DEF is reported beside it
    * - Notch empty
      - No cell and no row. With a rectangular die, a hard placement blockage and a routing blockage on every routing
        layer cover it
@@ -201,7 +202,7 @@ It exits 1 on any miss and 2 on an input that it cannot read or that lacks a sec
 .. code-block:: sh
 
    python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/lpc_bad.def \
-       --settings tests/cases/floorplan_bad/flow_settings.tcl --macros 2 --scan-chains 2
+       --start-def tests/cases/floorplan_bad/lpc_bad.def --settings tests/cases/floorplan_bad/flow_settings.tcl --macros 2 --scan-chains 2
 
 Results
 -------

@@ -12,8 +12,8 @@ source $flow_dir/rc.tcl
 # OUTLINE
 # The die is the bounding box of the L. Its north-east quarter is the notch
 # that the scheduler fills, so no rows, cells or wires may enter it.
-set die_width 310.0
-set die_height 310.0
+set die_width 300.0
+set die_height 300.0
 set core_margin 2.0
 set site asap7sc7p5t
 

@@ -11,12 +11,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
 parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--start-def", required=True, help="DEF of the floorplan, whose utilization is held to the target")
 parser.add_argument("--lef", action="append", default=[], help="LEF file (default: the ASAP7 platform's)")
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 parser.add_argument("--settings", action="append", default=[], help="flow file that sets the routing layers")
 parser.add_argument("--chains", help="chain list of the stitch step, compared with the traced chains")
 parser.add_argument("--utilization", type=float, default=53.0, help="target utilization of the L in percent")
-parser.add_argument("--utilization-tolerance", type=float, default=3.0)
+parser.add_argument("--utilization-tolerance", type=float, default=1.0)
 parser.add_argument("--halo", type=float, default=2.0, help="keep-out around each macro in um")
 parser.add_argument("--channel", type=float, default=18.0, help="least channel in front of a macro pin edge in um")
 parser.add_argument("--macros", type=int, default=16)
@@ -298,6 +299,26 @@ def find_notch(die, blockages):
                     bounds[2], bounds[3]), "blockage"
 
 
+def row_box(row, sites):
+    site = sites.get(row["site"])
+    if site is None:
+        raise Unreadable(f"row {row['name']} has unknown site {row['site']}")
+    return (row["x"], row["y"], row["x"] + max(row["count"] * row["step"], site[0] * units), row["y"] + site[1] * units)
+
+
+def l_utilization(design, row_boxes, boxes, macros, fillers, notch):
+    core = [min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes)]
+    for name in macros:
+        core = [min(core[0], boxes[name][0]), min(core[1], boxes[name][1]),
+                max(core[2], boxes[name][2]), max(core[3], boxes[name][3])]
+    cut = (max(core[0], notch[0]), max(core[1], notch[1]), core[2], core[3])
+    l_area = (core[2] - core[0]) * (core[3] - core[1]) - max(0, cut[2] - cut[0]) * max(0, cut[3] - cut[1])
+    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in boxes.items() if name not in fillers)
+    macro_area = sum((boxes[name][2] - boxes[name][0]) * (boxes[name][3] - boxes[name][1]) for name in macros)
+    return 100 * cell_area / l_area, cell_area, macro_area, l_area, core
+
+
 def main():
     global units
     masters = {}
@@ -344,30 +365,42 @@ def main():
           f"{um(width):.1f} x {um(height):.1f} um")
 
     # UTILIZATION OF THE L
-    row_boxes = []
-    for row in design["rows"]:
-        site = sites.get(row["site"])
-        if site is None:
-            raise Unreadable(f"row {row['name']} has unknown site {row['site']}")
-        row_boxes.append((row["x"], row["y"], row["x"] + max(row["count"] * row["step"], site[0] * units),
-                          row["y"] + site[1] * units))
-    core = [min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
-            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes)]
-    for name in macros:
-        core = [min(core[0], boxes[name][0]), min(core[1], boxes[name][1]),
-                max(core[2], boxes[name][2]), max(core[3], boxes[name][3])]
-    cut = (max(core[0], notch[0]), max(core[1], notch[1]), core[2], core[3])
-    l_area = (core[2] - core[0]) * (core[3] - core[1]) - max(0, cut[2] - cut[0]) * max(0, cut[3] - cut[1])
-    cell_area = sum((boxes[name][2] - boxes[name][0]) * (boxes[name][3] - boxes[name][1])
-                    for name in components if name not in fillers)
-    macro_area = sum((boxes[name][2] - boxes[name][0]) * (boxes[name][3] - boxes[name][1]) for name in macros)
-    utilization = 100 * cell_area / l_area
+    # The target holds at the floorplan, before the tree and any repair. The
+    # utilization of the DEF under check is reported beside it.
+    row_boxes = [row_box(row, sites) for row in design["rows"]]
+    utilization, cell_area, macro_area, l_area, core = l_utilization(design, row_boxes, boxes, macros, fillers, notch)
+    start = read_def(args.start_def)
+    if not start["rows"]:
+        raise Unreadable(f"{args.start_def} has no ROW")
+    start_unknown = sorted({c["master"] for c in start["components"].values() if c["master"] not in masters})
+    if start_unknown:
+        raise Unreadable(f"{args.start_def}: masters without LEF: {', '.join(start_unknown[:6])}")
+    # Cells are not placed yet at the floorplan, so each counts at its master's
+    # size. Macros must stand where the floorplan put them.
+    start_macros = {name for name, component in start["components"].items()
+                    if masters[component["master"]]["class"] == "BLOCK"}
+    unplaced = [name for name in start_macros if start["components"][name]["x"] is None]
+    if unplaced:
+        raise Unreadable(f"{args.start_def}: macro {unplaced[0]} is not placed")
+    start_boxes = {}
+    for name, component in start["components"].items():
+        if component["x"] is None:
+            master = masters[component["master"]]
+            start_boxes[name] = (0, 0, master["width"] * units, master["height"] * units)
+        else:
+            start_boxes[name] = box_of(component, masters)
+    start_fillers = {name for name, component in start["components"].items()
+                     if masters[component["master"]]["subclass"] == "SPACER" or component["master"].startswith("FILLER")}
+    start_utilization, start_cells, start_macro_area, start_l_area, _ = l_utilization(
+        start, [row_box(row, sites) for row in start["rows"]], start_boxes, start_macros, start_fillers, notch)
     misses = []
-    if abs(utilization - args.utilization) > args.utilization_tolerance:
-        misses.append(f"{utilization:.1f}% of the L, target {args.utilization:.0f} +- {args.utilization_tolerance:.0f}%")
+    if abs(start_utilization - args.utilization) > args.utilization_tolerance:
+        misses.append(f"{start_utilization:.1f}% of the L at the floorplan, target {args.utilization:.0f} "
+                      f"+- {args.utilization_tolerance:.0f}%")
     check("utilization of the L", misses,
-          f"{utilization:.1f}% ({um(um(cell_area)):.0f} um2 of cells and macros, macros {um(um(macro_area)):.0f} um2, "
-          f"L {um(um(l_area)):.0f} um2, bounding box {100 * cell_area / (width * height):.1f}%)")
+          f"{start_utilization:.1f}% at the floorplan ({um(um(start_cells)):.0f} um2 of cells and macros, macros "
+          f"{um(um(start_macro_area)):.0f} um2, L {um(um(start_l_area)):.0f} um2); {utilization:.1f}% in this DEF "
+          f"({um(um(cell_area)):.0f} um2, bounding box {100 * cell_area / (width * height):.1f}%)")
 
     # NOTCH EMPTY
     misses = [f"{name} ({components[name]['master']})" for name in components if overlap(boxes[name], notch)]

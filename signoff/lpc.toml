@@ -144,13 +144,11 @@ sources.VSS = [
   ["M9", 156.052, 42.000], ["M9", 156.052, 46.000], ["M9", 156.052, 50.000], ["M9", 156.052, 54.000], ["M9", 156.052, 58.000], ["M9", 148.052, 42.000], ["M9", 148.052, 46.000], ["M9", 148.052, 50.000], ["M9", 148.052, 54.000], ["M9", 148.052, 58.000],
   ["M9", 204.052, 42.000], ["M9", 204.052, 46.000], ["M9", 204.052, 50.000], ["M9", 204.052, 54.000], ["M9", 204.052, 58.000], ["M9", 196.052, 42.000], ["M9", 196.052, 46.000], ["M9", 196.052, 50.000], ["M9", 196.052, 54.000], ["M9", 196.052, 58.000],
   ["M9", 252.052, 42.000], ["M9", 252.052, 46.000], ["M9", 252.052, 50.000], ["M9", 252.052, 54.000], ["M9", 252.052, 58.000], ["M9", 244.052, 42.000], ["M9", 244.052, 46.000], ["M9", 244.052, 50.000], ["M9", 244.052, 54.000], ["M9", 244.052, 58.000],
-  ["M9", 300.052, 42.000], ["M9", 300.052, 46.000], ["M9", 300.052, 50.000], ["M9", 300.052, 54.000], ["M9", 300.052, 58.000], ["M9", 292.052, 42.000], ["M9", 292.052, 46.000], ["M9", 292.052, 50.000], ["M9", 292.052, 54.000], ["M9", 292.052, 58.000],
   ["M9", 52.052, 92.000], ["M9", 52.052, 96.000], ["M9", 52.052, 100.000], ["M9", 52.052, 104.000], ["M9", 52.052, 108.000], ["M9", 44.052, 92.000], ["M9", 44.052, 96.000], ["M9", 44.052, 100.000], ["M9", 44.052, 104.000], ["M9", 44.052, 108.000],
   ["M9", 100.052, 92.000], ["M9", 100.052, 96.000], ["M9", 100.052, 100.000], ["M9", 100.052, 104.000], ["M9", 100.052, 108.000], ["M9", 92.052, 92.000], ["M9", 92.052, 96.000], ["M9", 92.052, 100.000], ["M9", 92.052, 104.000], ["M9", 92.052, 108.000],
   ["M9", 156.052, 92.000], ["M9", 156.052, 96.000], ["M9", 156.052, 100.000], ["M9", 156.052, 104.000], ["M9", 156.052, 108.000], ["M9", 148.052, 92.000], ["M9", 148.052, 96.000], ["M9", 148.052, 100.000], ["M9", 148.052, 104.000], ["M9", 148.052, 108.000],
   ["M9", 204.052, 92.000], ["M9", 204.052, 96.000], ["M9", 204.052, 100.000], ["M9", 204.052, 104.000], ["M9", 204.052, 108.000], ["M9", 196.052, 92.000], ["M9", 196.052, 96.000], ["M9", 196.052, 100.000], ["M9", 196.052, 104.000], ["M9", 196.052, 108.000],
   ["M9", 252.052, 92.000], ["M9", 252.052, 96.000], ["M9", 252.052, 100.000], ["M9", 252.052, 104.000], ["M9", 252.052, 108.000], ["M9", 244.052, 92.000], ["M9", 244.052, 96.000], ["M9", 244.052, 100.000], ["M9", 244.052, 104.000], ["M9", 244.052, 108.000],
-  ["M9", 300.052, 92.000], ["M9", 300.052, 96.000], ["M9", 300.052, 100.000], ["M9", 300.052, 104.000], ["M9", 300.052, 108.000], ["M9", 292.052, 92.000], ["M9", 292.052, 96.000], ["M9", 292.052, 100.000], ["M9", 292.052, 104.000], ["M9", 292.052, 108.000],
   ["M9", 52.052, 142.000], ["M9", 52.052, 146.000], ["M9", 52.052, 150.000], ["M9", 52.052, 154.000], ["M9", 52.052, 158.000], ["M9", 44.052, 142.000], ["M9", 44.052, 146.000], ["M9", 44.052, 150.000], ["M9", 44.052, 154.000], ["M9", 44.052, 158.000],
   ["M9", 100.052, 142.000], ["M9", 100.052, 146.000], ["M9", 100.052, 150.000], ["M9", 100.052, 154.000], ["M9", 100.052, 158.000], ["M9", 92.052, 142.000], ["M9", 92.052, 146.000], ["M9", 92.052, 150.000], ["M9", 92.052, 154.000], ["M9", 92.052, 158.000],
   ["M9", 52.052, 192.000], ["M9", 52.052, 196.000], ["M9", 52.052, 200.000], ["M9", 52.052, 204.000], ["M9", 52.052, 208.000], ["M9", 44.052, 192.000], ["M9", 44.052, 196.000], ["M9", 44.052, 200.000], ["M9", 44.052, 204.000], ["M9", 44.052, 208.000],

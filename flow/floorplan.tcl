@@ -58,6 +58,23 @@ foreach row [$block getRows] {
         $orient HORIZONTAL $sites $site_width
 }
 
+# The rail on the line of the notch south edge would end at the inner corner,
+# where half of its end faces the notch's M2 blockage and breaks the
+# end-of-line keep-out. The two rows that share that rail stop four sites
+# short of the corner.
+set corner_sites 4
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] != $notch_x || ([$box yMin] != $notch_y && [$box yMax] != $notch_y)} continue
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr {[$row getSiteCount] - $corner_sites}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_master [lindex $origin 0] [lindex $origin 1] \
+        $orient HORIZONTAL $sites $site_width
+}
+
 set die [$block getDieArea]
 odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
 foreach layer [$tech getLayers] {

@@ -3,14 +3,14 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 source $flow_dir/libraries.tcl
-read_db $results/place.odb
+read_db $results/final.odb
 read_sdc $::env(SDC_FILE)
 source $flow_dir/rc.tcl
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 # POWER
-# This is a first estimate from the placed design, before the clock tree and
-# with the timer's default activity. The macros take the power that the
+# The final grid and layout, with the routed parasitics at the slow corner and
+# the timer's default activity. The macros take the power that the
 # specification assumes, since their views give leakage only.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -86,7 +86,7 @@ $(FLOW_REPORTS)/density.txt: $(PLACE_DB) flow/density.py
 	cat $@
 
 # POWER GRID ESTIMATE
-$(FLOW_REPORTS)/ir.txt: $(PLACE_DB) flow/ir.tcl
+$(FLOW_REPORTS)/ir.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/ir.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/ir.tcl > $(FLOW_DIR)/ir.log 2>&1 || { tail -n 30 $(FLOW_DIR)/ir.log; exit 1; }
 	grep -h "^Net\|Total power\|Worstcase IR\|Percentage" $(FLOW_DIR)/ir.log > $@
 	cat $@

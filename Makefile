@@ -65,8 +65,8 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(REPORT_DIR)/path_groups.txt \
-  slvt-share xcheck scan-shift floorplan-final
+SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
+  $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final
 
 signoff: route
 	$(call run_steps,$(SIGNOFF_STEPS))

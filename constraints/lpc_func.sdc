@@ -15,6 +15,10 @@ set_clock_uncertainty -setup 55 [get_clocks clk_dfi]
 set_clock_uncertainty -setup 110 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The tree is built at SS, so the 60 ps clock slew bar of the typical corner is scaled by the kit's smallest
+# slow-to-typical slew ratio (1.24).
+set_max_transition -clock_path 74 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

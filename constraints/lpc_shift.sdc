@@ -7,6 +7,10 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 27 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
+# The tree is built at SS, so the 60 ps clock slew bar of the typical corner is scaled by the kit's smallest
+# slow-to-typical slew ratio (1.24).
+set_max_transition -clock_path 74 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

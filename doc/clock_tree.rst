@@ -101,12 +101,112 @@ of the specification's insertion budget (Clocks, Insertion budget), whose segmen
 behind bypass muxes at the inner corner. With the divided clocks taken from gates on the root, no trunk to the inner
 corner is needed, and clk_dfi sits 5 ps ahead of the clk_mc mean with no balancing of its own.
 
+Clock slew
+----------
+
+Sign-off reads clock slew at the typical corner only, and holds register clock pins there to 60 ps on ASAP7. The
+tree is built and repaired at SS, so the constraints bound every clock path at SS by that bar scaled by the kit's
+slow-to-typical slew ratio.
+
+We measured the ratio in the kit's NLDM tables as the output transition at SS over that at TT, for equal input slew
+and load. The table points taken are those with an input slew of 5 to 80 ps and a typical output transition of up to
+100 ps, which is the range that a tree near the limit sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (arc)
+     - Points
+     - Smallest
+     - Median
+     - Largest
+   * - Clock buffers BUFx4f, BUFx6f, BUFx8, BUFx12f and BUFx16f, SLVT (A to Y)
+     - 250
+     - 1.24
+     - 1.36
+     - 1.48
+   * - Clock gates ICGx1 to ICGx8DC, SLVT and LVT (CLK to GCLK)
+     - 1,055
+     - 1.33
+     - 1.42
+     - 1.55
+   * - Root mux AO22x2, SLVT (A1 and B1 to Y)
+     - 100
+     - 1.36
+     - 1.43
+     - 1.49
+
+The smallest ratio is the falling output of BUFx16f at its heavier loads. We take it rather than a median, so that no
+cell of the tree is allowed more at SS than the bar allows at TT: 60 ps times 1.24 gives 74.6 ps, rounded down to
+74 ps. Both modes set ``set_max_transition -clock_path 74`` on all their clocks.
+
+The ratio scales the slew that a cell drives. Where a long wire sets the slew, the corners lie closer together. At the
+input of ``clkbuf_4_0__f__09623_``, at the end of 178 um of wire, r05 reads 64.9 ps at SS and 59.2 ps at TT (a ratio
+of 1.10), so a buffer input can meet 74 ps at SS and still pass 60 ps at TT. At clock pins, which sign-off reads, the
+same report run at TT gives at most 46.1 ps on registers and 48.5 ps on clock gates, against the 49 ps that sign-off
+read.
+
+Slew report
+~~~~~~~~~~~
+
+``make clock-slew`` runs ``scripts/clock_slew.tcl`` on the routed database and its SPEF, in a session for each corner
+(SS and FF) and mode (func and shift), and writes ``build/reports/clock_slew_SS.txt`` and ``clock_slew_FF.txt``.
+``make signoff`` runs it. The script walks the tree from the mode's clock ports through buffers, clock gates and the
+root mux to every register and macro clock pin, reads the slew at each pin, and compares it with the limit that the
+constraints hold. It fails where a pin is over the limit, where the constraints set no clock-path limit, where a
+register or macro clock pin is not reached from a clock port, where the timer counts a clock pin that the walk missed,
+or where a net of the tree has no parasitics. With ``DEF`` set in place of ``ODB`` it reads the DEF, so that it also
+runs in OpenROAD.
+
+The figures below come from the routed database of run r05 and its SPEF, read with the limit of 74 ps. Each corner and
+mode checked 22,173 pins: the clk_mc or clk_scan port, 2,056 pins of 1,028 clock buffers, 396 pins of 198 clock gates,
+2 pins of the root mux, 19,700 register clock pins and 18 macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Worst slew (ps)
+     - Pin
+     - Limit (ps)
+   * - SS, func
+     - 71.9
+     - ``clkbuf_leaf_6_u_reassembly__1552_/A``
+     - 74
+   * - SS, shift
+     - 71.9
+     - ``clkbuf_leaf_6_u_reassembly__1552_/A``
+     - 74
+   * - FF, func
+     - 57.9
+     - ``clkbuf_4_0__f__09623_/A``
+     - 74
+   * - FF, shift
+     - 57.9
+     - ``clkbuf_4_0__f__09623_/A``
+     - 74
+
+The margin at SS is 2.1 ps. The four worst pins (70.4 to 71.9 ps) are the inputs of the leaf buffers that
+``u_reassembly.u_high_gate`` drives 45 um away from its other six, on one gated net of 99 um. Register clock pins
+reach 51.8 ps at SS, and macro clock pins 25.5 ps (an estimate, since it rests on the macros' typical views).
+
+The check is seen to fail on ``tests/cases/clock_slew_tight.sdc``, which reads the functional constraints and then
+sets 40 ps:
+
+.. code-block:: sh
+
+   make clock-slew CLOCK_SLEW_MODES=func CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc REPORT_DIR=build/checks/tight
+
+On r05 it ended with 884 of 22,173 pins over the limit at SS, the worst listed first. A copy of the r05 database with
+``clkbuf_3_0__f__09623_`` swapped from BUFx16f to BUFx2 also failed, with that buffer's output and its six loads at
+227 to 233 ps. The constraints without a clock-path limit fail the check too.
+
 What was not measured
 ---------------------
 
-- Clock slew, which the SDC does not limit, by a report of our own. Sign-off's ``clocks`` check read at most 49 ps at
-  the typical corner in run r05, against its 60 ps on ASAP7.
-- The tree in shift mode, where clk_scan passes the same root mux and every clock gate is held open by its test
-  enable.
+- Insertion and skew of the tree in shift mode, where clk_scan passes the same root mux and every clock gate is held
+  open by its test enable. Its slew is measured (above).
+- Slew at tree pins other than register and gate clock pins at TT, which sign-off does not read and make signoff does
+  not run.
 - Insertion and skew with sign-off's own parasitics and derates. The clock report of the sign-off target reads them
   once a whole sign-off run has left them.

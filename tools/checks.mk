@@ -101,6 +101,31 @@ $(REPORT_DIR)/clock_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(FUNC_SDC)
 	  if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_$*.log; fi; \
 	  test $$status -eq 0 && mv -f $@.new $@
 
+# CLOCK SLEW OF THE ROUTED DESIGN
+# Each corner and mode gets a session of its own, because with two modes read into one session the queries of
+# either mode saw the clocks of the second. The check is seen to fail with the tight limit of
+# tests/cases/clock_slew_tight.sdc:
+#   make clock-slew CLOCK_SLEW_MODES=func CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc REPORT_DIR=build/checks/tight
+CLOCK_SLEW_MODES ?= func shift
+CLOCK_SLEW_SDC ?=
+CLOCK_SLEW_REPORTS = $(REPORT_DIR)/clock_slew_SS.txt $(REPORT_DIR)/clock_slew_FF.txt
+
+.PHONY: clock-slew
+clock-slew: $(CLOCK_SLEW_REPORTS)
+
+$(CLOCK_SLEW_REPORTS): $(REPORT_DIR)/clock_slew_%.txt: $(FINAL_DB) $(FINAL_SPEF) scripts/clock_slew.tcl \
+  constraints/lpc_func.sdc constraints/lpc_shift.sdc $(CLOCK_SLEW_SDC)
+	mkdir -p $(@D)
+	rm -f $@
+	@status=0; for mode in $(CLOCK_SLEW_MODES); do \
+	  report=$(REPORT_DIR)/clock_slew_$*_$$mode.txt; rm -f $$report; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$* MODE=$$mode \
+	    SDC=$(or $(CLOCK_SLEW_SDC),constraints/lpc_$$mode.sdc) REPORT=$$report \
+	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(REPORT_DIR)/clock_slew_$*_$$mode.log 2>&1 || status=1; \
+	  if [ -f $$report ]; then cat $$report; else tail -n 20 $(REPORT_DIR)/clock_slew_$*_$$mode.log; status=1; fi; \
+	done; \
+	test $$status -eq 0 && cat $(foreach mode,$(CLOCK_SLEW_MODES),$(REPORT_DIR)/clock_slew_$*_$(mode).txt) > $@
+
 $(REPORT_DIR)/path_groups_%.tsv: $(FINAL_DEF) scripts/path_groups.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) CORNER=$* OUT=$(REPORT_DIR) \

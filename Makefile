@@ -66,12 +66,13 @@ define run_steps
 endef
 
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
-  $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final
+  $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback
 
 signoff: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# The sign-off run compares the committed views with the ones built here.
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 slvt-share: $(FINAL_DEF)

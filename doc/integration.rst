@@ -2,55 +2,418 @@ Integration notes
 =================
 
 The die carries twelve copies of ``lpc``, one per DDR5 channel, each placed with its notch around the channel's
-scheduler. These notes list what the chip must provide and what it gets.
+scheduler. ``lpc`` is one flat ASAP7 layout in the shape of an L, timed at SS and FF, and handed over as the views
+below. These notes give what the chip must provide and what it gets, for a chip team that works from the views and
+the interface note (Interface of Tinsnips-LPC) alone.
+
+The figures in these notes come from run r05 (310 um box) unless they name another run. The outline has since moved
+to a 300 um box, so every figure marked r05 is to be replaced with that of the final run, from the reports named
+beside it.
 
 Views
 -----
+
+``make views`` writes every view from the routed database into ``build/views``, each Liberty view and each mode's
+constraints in a session of its own. ``make views-release`` copies the views that are kept under version control into
+``views/``, and the sign-off run compares those with a fresh build. GDS, netlist and parasitics stay in the build
+folder and are handed over from there.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - Notes
-   * - GDS
-     - ``make views``
-     - Cells merged from the kit's GDS
-   * - LEF abstract
-     - ``make views``
-     - The bounding box with the notch as an OVERLAP obstruction, pins on M4 to M7, power on M8 and M9
-   * - Liberty, SS and FF
-     - ``make views``
-     - One timing view a corner, each written in a session with only that corner loaded
-   * - Netlist and SPEF
-     - ``make views``
-     - From the routed database
+     - File
+     - Content
+   * - Abstract
+     - ``views/lpc.lef``
+     - The L as OVERLAP rectangles in the bounding box, every pin with its shape, obstructions over the L, supply
+       straps on M9 as pins
+   * - Timing, mode ``func``
+     - ``views/lpc_ss.lib``, ``views/lpc_ff.lib``
+     - One cell ``lpc`` at each corner, with the clock tree and the routed parasitics in every arc
    * - Constraints
-     - ``constraints/``
-     - One file for ``func`` and one for ``shift``
+     - ``views/lpc.sdc`` (``func``), ``views/lpc_shift.sdc`` (``shift``)
+     - The sign-off constraints written as plain SDC for ``lpc.v``, with no ``source`` and no procedure
+   * - Layout
+     - ``build/views/lpc.gds``
+     - Top cell ``lpc``, cells merged from the kit's GDS, fillers in
+   * - Netlist
+     - ``build/views/lpc.v``
+     - The routed netlist without fillers and taps
+   * - Parasitics
+     - ``build/views/lpc.spef``
+     - Extracted from the routed database
 
-The Liberty views are written from constraints without a driving cell on the clock port, so that the chip's own clock
-driver is not counted twice.
+Times in the Liberty views and the constraints are in ps and capacitances in fF, the units of the kit's Liberty
+files. The GDS has a database unit of 0.25 nm. The SRAM and register file cells in it are empty, because the kit
+ships no layout for them.
 
-What the chip provides
-----------------------
+Outline and pins
+----------------
 
-- ``clk_mc`` from the memory PLL at 1.1 GHz, at the middle of the south edge, with the chip's insertion to the pin
-  known to the scheduler's clock plan. The block's own insertion to its sinks is about 340 ps.
-- ``div_sync``, the same pulse that the scheduler's divider takes, pulsed at least once during the power-on reset (see
-  the interface note, Resets).
-- The three resets, asynchronous and active low, held for the minimum lengths of the interface note.
-- Power on M9 at the bump landings assumed in the floorplan note. The block's static drop is judged from those bumps
-  alone.
-- ``test_mode`` static and ``scan_en`` from the tester, with ``clk_scan`` at 100 MHz.
+The bounding box is 300 x 300 um. Its north-east quarter, about 150 x 150 um from the inner corner to the box's
+north-east corner, is the notch for the scheduler. The inner corner lies on the block's site and row grid nearest the
+middle of the box (154.98, 154.98 um in r05's 310 um box). Nothing of the block enters the notch: no cell, wire,
+strap, pin or obstruction.
 
-Neighbour requirements
-----------------------
+Pins are on M4 and M6 on the vertical edges and on M5 and M7 on the horizontal edges, alternating within each group.
+Pins of the notch edges stand 0.128 um inside the L, the others on the box edge. Each pin is 0.192 um deep. The spans
+below run south to north or west to east, in um from the box origin.
 
-- The scheduler keeps accesses to one address in order, forgets accepted reads on ``rst_dfi_n``, keeps its readies and
-  ``sch_rd_valid`` low while ``rst_dfi_n`` is low, and returns flag 0 for an address that was never written. Its port
-  registers sit on the notch edges, within the 730 ps budget of clk_dfi.
-- The mesh stop may stall ``host_rdata_ready`` for any time, but must not make it depend on the block's request or
-  write-flit readies.
-- The configuration ring launches register requests on clk_cfg edges of the block, which it can check with
-  ``reg_cfg_phase``, and holds a request until its acknowledge.
+.. list-table:: Pins of r05 (310 um box), from ``build/views/lpc.lef``
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Layers
+     - Span (um)
+   * - West
+     - Read return (``host_rdata*``)
+     - 266
+     - 133 M4, 133 M6
+     - 6.40 to 132.75
+   * - West
+     - Requests (``host_req_*``)
+     - 42
+     - 21 M4, 21 M6
+     - 135.23 to 156.69
+   * - West
+     - Write flits (``host_wdata*``)
+     - 258
+     - 129 M4, 129 M6
+     - 159.08 to 211.15
+   * - Notch west
+     - Write control (``sch_wr_valid``, ``sch_wr_ready``, ``sch_wr_addr``, ``sch_wr_flag``)
+     - 42
+     - 21 M4, 21 M6
+     - 157.64 to 210.58
+   * - Notch west
+     - ``sch_wr_data[511:256]``
+     - 256
+     - 128 M4, 128 M6
+     - 211.36 to 260.88
+   * - Notch west
+     - ``sch_wr_data[255:0]``
+     - 256
+     - 128 M4, 128 M6
+     - 261.08 to 305.74
+   * - Notch south
+     - Read commands (``sch_rd_cmd_*``)
+     - 40
+     - 20 M5, 20 M7
+     - 157.12 to 168.85
+   * - Notch south
+     - ``sch_dfi_phase``, ``sch_rd_valid``, ``sch_rd_id``, ``sch_rd_flag``
+     - 16
+     - 8 M5, 8 M7
+     - 169.21 to 176.72
+   * - Notch south
+     - ``sch_rd_data``
+     - 512
+     - 256 M5, 256 M7
+     - 177.08 to 305.81
+   * - South
+     - Register port and ``reg_cfg_phase``
+     - 84
+     - 42 M5, 42 M7
+     - 112.76 to 150.74
+   * - South
+     - ``clk_mc``, ``clk_scan``, ``div_sync``, resets
+     - 6
+     - 3 M5, 3 M7
+     - 152.46 to 157.46
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - 17 M5, 17 M7
+     - 159.85 to 216.59
+
+The abstract closes M1 to M8 over the whole L, except for a pocket at each pin that is open to its edge and two track
+pitches wider than the pin on every side, so that a chip wire can reach the pin at the wide-metal spacing of the
+obstruction. M9 is closed between the supply straps. ``clk_mc`` and ``clk_scan`` are marked USE CLOCK.
+
+The kit's technology LEF has no OVERLAP layer, so a reader with it drops the OVERLAP rectangles with a warning and
+sees a 300 um square. The chip must then keep its own cells out of the L and place the scheduler into the notch
+itself, for example with a placement blockage over the L less the notch. The pins stand on the chip's tracks when the
+block's origin lies on the chip's track grid, a multiple of 0.576 um (the least common multiple of the M1 to M7
+pitches) from a die whose tracks start as the block's do. The read-back below asked for (50, 50) and the placer put
+the block at (50.112, 50.112).
+
+Clocks
+------
+
+``clk_mc`` is the only functional clock port. It enters at the middle of the south edge and passes the root mux,
+which takes ``clk_scan`` instead in test mode. clk_dfi (1,818 ps) and clk_cfg (3,636 ps) are made on the block, as
+clk_mc with all but one pulse in two or four gated off, so their rising edges are rising edges of clk_mc. ``div_sync``
+alone sets which edges those are: the interface note (Interface of Tinsnips-LPC, Clocks) gives the rule. The chip
+pulses ``div_sync`` at the power-on reset and gives the scheduler's divider the same pulse, so that the scheduler's
+clk_dfi edges are the block's.
+
+``sch_dfi_phase`` toggles on every clk_dfi edge and ``reg_cfg_phase`` on every clk_cfg edge, each 0 in the first cycle
+after its domain's reset. The scheduler can check its own clk_dfi against the first, and the configuration ring
+launches every register request on a clk_cfg edge of the block, which it can check with the second.
+
+The insertion below counts from the ``clk_mc`` pin to the registers, with the BUFx4 driver of the port budgets at the
+pin and no derate. Macro clock pins count in clk_mc. The Liberty views carry the same tree as their clock tree path
+arcs, from a pin slew of 0 with the 5% derate (230 to 281 ps at SS, 150 to 189 ps at FF, r05).
+
+.. list-table:: Insertion from the clock reports of r05 (``doc/reports/clock_SS.txt``, ``clock_FF.txt``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS earliest / mean / latest (ps)
+     - FF earliest / mean / latest (ps)
+   * - clk_mc
+     - 17,519
+     - 249.4 / 265.4 / 284.2
+     - 159.6 / 173.5 / 192.9
+   * - clk_dfi
+     - 1,775
+     - 246.0 / 260.1 / 268.1
+     - 158.9 / 170.8 / 179.0
+   * - clk_cfg
+     - 424
+     - 257.3 / 259.2 / 260.7
+     - 166.4 / 168.5 / 169.9
+
+The port budgets count from the mean arrival at the block's registers, so the chip clocks each neighbour's port
+registers at that mean. The clock reports read the sign-off's parasitics. Counted as the budgets count it (registers
+only, midway between the derated early and late arrivals), with the flow's parasitics and no driver at the pin, the
+mean reads 255 ps (clk_mc), 248 ps (clk_dfi) and 249 ps (clk_cfg) at SS and 167, 164 and 162 ps at FF, in the flat
+timing of the read-back on r05. The BUFx4 at the pin adds about 2.5 ps to each at SS.
+
+Resets
+------
+
+The three resets are asserted asynchronously, active low, and each meets a three-stage synchronizer of its own
+domain. The interface note (Interface of Tinsnips-LPC, Resets) is the reference, and this table only repeats its
+lengths and effects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Least length
+     - Alone, it
+   * - ``rst_mc_n``
+     - 8 clk_mc cycles
+     - drops every request, flit, staged write, read entry and queued return of clk_mc. Reads in flight get no
+       return, and a write that the scheduler had not fully accepted may leave its pair with one new and one old half.
+       The clk_dfi side finishes what it already holds, and no read uses an id whose data has not returned until it
+       has, and then that data is dropped. The dividers run on
+   * - ``rst_dfi_n``
+     - 8 clk_dfi cycles
+     - clears the scheduler ports, the outstanding marks and ``sch_dfi_phase``. Nothing is lost. Unaccepted write
+       accesses are sent again and unanswered read commands issued again, each in its old order, while host traffic
+       goes on into the buffers
+   * - ``rst_cfg_n``
+     - 8 clk_cfg cycles
+     - returns the registers to their reset values and the counters to 0 while traffic goes on. ``reg_ack`` stays
+       low and requests are ignored during the reset
+
+At power-on all three are low together for at least 64 clk_mc cycles, and ``div_sync`` is pulsed at least once, 12 or
+more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n`` and ``rst_cfg_n``
+are released. In test mode the resets go straight from their ports to the registers.
+
+The ``func`` constraints bound each reset's wire from its pin to the first synchronizer stage to one period of its
+domain and check no hold. The Liberty views cannot carry that bound, and give each reset a setup arc against
+``clk_mc`` to its first stage instead (-41 to -81 ps at SS in r05). The chip times its reset tree by its own rule and
+can set a false path to these pins.
+
+Port budgets
+------------
+
+Each budget is the external share of the period, counted from the mean clock arrival at the block's registers, with a
+BUFx4_ASAP7_75t_L driving every input and 4 fF on every output. The minimum delay is 0 throughout, so a neighbour's
+data may not change before the block's mean clock arrival.
+
+.. list-table:: Mode ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (ps)
+     - Setup uncertainty (ps)
+   * - ``host_*``, ``div_sync``
+     - clk_mc, 909 ps
+     - 410
+     - 27
+   * - ``sch_*``
+     - clk_dfi, 1,818 ps
+     - 730
+     - 55
+   * - ``reg_*``
+     - clk_cfg, 3,636 ps
+     - 2,000
+     - 110
+
+The hold uncertainty is 8 ps on every clock. In ``shift`` the tester drives and strobes every port against
+``clk_scan`` (10 ns) with 2,000 ps of input and output delay and the same uncertainties as clk_mc.
+
+On the other side of each interface:
+
+- The mesh stop brings each ``host_*`` input to its pin within 410 ps after the mean clk_mc arrival and not before
+  it, and has 410 ps from each ``host_*`` output pin for its wire and setup, its port registers clocked at that mean. ``host_rdata_ready`` may stall for any time but
+  must not depend on ``host_req_ready`` or ``host_wdata_ready``.
+- The scheduler does the same with 730 ps against clk_dfi, on the clk_dfi edges that ``div_sync`` sets. It keeps
+  accesses to one address in order, forgets accepted reads on ``rst_dfi_n``, keeps its readies and ``sch_rd_valid``
+  low while ``rst_dfi_n`` is low, and returns flag 0 for an address that was never written (Interface of
+  Tinsnips-LPC, Requirements on the scheduler).
+- The configuration ring does the same with 2,000 ps against clk_cfg, launches on clk_cfg edges of the block, and
+  holds a request until its acknowledge.
+
+Timing with the Liberty views
+-----------------------------
+
+Every arc of the views relates to the ``clk_mc`` pin, because clk_dfi and clk_cfg exist only inside the block. Each
+setup and hold check includes the clock tree to the capturing register, and each clock-to-output time the tree to the
+launching one. The chip therefore sets:
+
+- Its neighbours' port registers at the mean insertion above, as it would balance them with any flop of the block.
+- Two clk_mc periods for transfers between ``sch_*`` and the scheduler, and four for ``reg_*`` and the ring:
+  ``set_multicycle_path 2 -setup -end`` and ``1 -hold -end`` into the block, ``2 -setup -start`` and ``1 -hold -start``
+  out of it, and 4 and 3 for the ring. The block takes and launches data only on the clk_dfi and clk_cfg edges.
+- Its own 5% derate on delays (``set_timing_derate -early 0.95 -late 1.05``) and none on checks. The views' setup and
+  hold checks already hold the block's 5% derate, and their clock-to-output tables do not.
+- Its own clock uncertainty, since the views hold none.
+- A false path to ``scan_out`` in ``func``. The views time these ports, which the ``func`` constraints leave out.
+
+The views cover ``func`` only. Shift timing uses ``lpc.v``, ``lpc.spef`` and ``lpc_shift.sdc``.
+
+Read-back
+~~~~~~~~~
+
+``make views-readback`` reads the built views as an integrator would, each part in a fresh session with only the
+kit's technology LEF, cell LEFs and Liberty files beside them, and fails on an error, an unexpected warning, a missing
+object or a difference over its tolerance. The flat timing that it compares with comes from sessions of their own on
+the routed database and its SPEF. We ran it on the views made from r05's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What is read and checked
+     - Result on r05
+   * - LEF check
+     - ``scripts/check_lef.py``: box and notch from OVERLAP, nothing in the notch or outside the box, every port of
+       ``lpc.v`` once, every pin on its edge within 0.5 um, supply pins, obstructions over the L
+     - 7 passed. M4 to M7 closed over 99.91 to 99.96% of the L
+   * - Test floorplan
+     - ``lpc.lef`` as a fixed block in a die 100 um larger than its box, a placement blockage over the notch, rows
+       cut, eight registers outside the block routed to one pin of each edge and layer
+     - Placed legally, 25 nets routed with no violation
+   * - Liberty, SS and FF
+     - A wrapper that registers one input and one output of each interface with the recipe above, then every other
+       port against clk_mc with no external delay, compared with flat timing of the routed database and its SPEF at
+       the same corner and under the same conditions
+     - Registered paths met (least hold 26 ps, ``reg_ack`` at FF). 3,468 figures compared at each corner, largest
+       difference 0.35 ps at SS (latest clock-to-output of ``sch_wr_data[250]``) and 0.32 ps at FF
+   * - Constraints
+     - ``lpc.sdc`` and ``lpc_shift.sdc`` on ``lpc.v`` with ``lpc.spef`` at SS, then ``check_setup``
+     - No unmatched object. The only unconstrained endpoints are the 29 inputs that nothing reads
+
+The tolerance is 1 ps. Setup and hold constraints at inputs land on table points (the read-back drives the pins with
+a slew of 0), so they agree to 0.18 ps. Clock-to-output times are interpolated on the load axis between its points at
+0.07 and 5.76 fF, where the budget's 4 fF falls, and agree to 0.35 ps. One picosecond is about three times that, and
+still below the smallest error that the read-back is there to catch: the BUFx4 of the budgets counted at the clock pin
+would move every arc by about 2.5 ps at SS, and a view of the wrong corner moves them by up to 191 ps, which the
+read-back showed when it was given the FF view as the SS one.
+The resets and ``scan_out`` are not compared, because their flat figures follow the exceptions that the views cannot
+carry.
+
+The case in ``tests/cases/lef_bad`` is a small abstract with its own port list. It has a pin moved into the notch, an
+obstruction reaching into the notch and one outside the box, a missing, a doubled and an unknown pin, a pin on the
+wrong edge, no VSS and no M7 obstruction. The LEF check fails six of its seven checks on it (all but the outline).
+The test floorplan and both Liberty steps, which read the same abstract, fail too, so the read-back ends with 4 of its
+8 steps failed:
+
+.. code-block:: sh
+
+   make views-readback READBACK_LEF=tests/cases/lef_bad/lpc.lef READBACK_PORTS=tests/cases/lef_bad/lpc_ports.v \
+       READBACK_OUTLINE= READBACK_DIR=build/views/readback_bad
+
+Scan
+----
+
+Every register is a scan flop on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The scan note (Scan) gives
+the structure. For the tester:
+
+- ``test_mode`` is static 1 in test. Every register then runs on ``clk_scan`` through the root mux, and the divider
+  gates pass every pulse.
+- ``scan_en`` is 1 to shift and 0 to capture, and it also holds every clock gate open.
+- ``clk_scan`` runs at up to 100 MHz. It is held low outside test, and ``clk_mc`` is held low in test.
+- SDFH has only an inverting output, so ``scan_out[k]`` repeats ``scan_in[k]`` after L(k) clocks, inverted when L(k)
+  is odd.
+
+.. list-table:: Chains of r05 (``build/flow/scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Length L(k)
+     - Domains
+     - Lockup latches
+   * - 0 to 2, 4 to 10, 12, 13
+     - 1,231 (odd, inverted)
+     - clk_mc
+     - none
+   * - 3, 11
+     - 1,232 (even)
+     - clk_mc
+     - none
+   * - 14
+     - 1,231 (odd, inverted)
+     - 264 clk_mc, then 967 clk_dfi
+     - ``scan_lockup_14_0``
+   * - 15
+     - 1,231 (odd, inverted)
+     - 807 clk_dfi, then 424 clk_cfg
+     - ``scan_lockup_15_0``
+
+The 19,698 scan flops are 17,500 of clk_mc, 1,774 of clk_dfi and 424 of clk_cfg. A lockup latch counts in no length.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 2.0 um wide, VDD and VSS alternating every 4 um so that each net repeats
+every 8 um (38 of each in r05). The straps of the north-west arm run the full height and those of the south-east arm stop below the notch.
+M8 carries straps of the same size across them, which the abstract closes as an obstruction.
+
+The chip's bumps land on these straps: each supply on a 50 um square grid, the VDD and VSS grids offset by 25 um in x
+and in y, each bump a 16 x 16 um pad over two straps of its net, and no pad past the box or into the notch. The
+floorplan note (Floorplan, Bump assumption) derives this grid, and the drop below was judged with these bumps as the
+only sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05
+     - Source
+   * - Power at TT, mode ``func``, workload of the testbench
+     - 142.7 mW, 114.8 mW of it in the macros (estimate)
+     - Sign-off ``power``
+   * - Static drop, VDD and VSS
+     - 1.16% (8.1 mV) and 1.83% (12.8 mV) against the specification's 3% (estimate)
+     - Sign-off ``ir``
+
+The drop of the chip's own grid to the bumps adds to the block's.
+
+Known limits
+------------
+
+- The SRAM and register file macros have a typical view only, which serves both corners. The constraints derate
+  their delays and checks by 10% in place of the missing corners. Every figure that rests on them is an estimate: the
+  block's hold margin at FF (6.2 ps in r05, at an SRAM data input), the slack of any path through a macro, the
+  macros' power, which is the specification's assumption of 4 mW for a 64x256 SRAM and 1 mW for a register file, and
+  the drop that follows from it. The worst setup path of r05 (+68 ps at SS) and the views' minimum period (850.5 ps
+  at SS) run between flops.
+- The port figures do not rest on the macro views. In the flat timing of r05 no timed path runs from a port to a
+  macro pin or from a macro to a port.
+- The constraints' budget reference pins are chosen at SS. At FF the flat timing from ``lpc.sdc`` counts from the same
+  registers, whose arrival lies within 4 ps of the FF mean (r05).
+- The abstract's OVERLAP rectangles are dropped by a reader whose technology lacks that layer, as the kit's does (see
+  Outline and pins).
+- The netlist has no fillers and taps. A chip-level LVS takes them from the GDS.
+- Every figure marked r05 comes from the 310 um layout and is replaced by that of the final 300 um run.

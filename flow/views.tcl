@@ -5,6 +5,21 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 file mkdir $views
 
+# The hand-off files name their make target in place of the writer's own
+# first comment line, so that they read the same whichever tool wrote them.
+proc stamp {path open close text} {
+    set file [open $path]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    if {[string match "$open*" [lindex $lines 0]]} {
+        set lines [lrange $lines 1 end]
+    }
+    set file [open $path w]
+    puts $file [string trimright "$open $text $close"]
+    puts $file [join $lines \n]
+    close $file
+}
+
 # LIBRARIES OF ONE CORNER
 # Each corner's view is written in a session of its own. With both corners
 # loaded, the fast view would take the slow clock-to-output.
@@ -21,9 +36,26 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $results/final.odb
 
-# CONSTRAINTS
-# The model would count the input driving cell into every arc, so the views
-# are timed from a copy of the constraints without set_driving_cell.
+# The parasitics come before the constraints, so that the reference pins of
+# the port budgets are chosen on the extracted clock tree.
+read_spef $results/final.spef
+set ::clock_tree_built 1
+
+# CONSTRAINTS OF ONE MODE
+# A session that names a mode writes that mode's constraints as plain SDC,
+# with every budget's reference pin resolved, and nothing else.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_sdc $::env(VIEW_SDC)
+    set written $views/[expr {$mode eq "func" ? "lpc.sdc" : "lpc_$mode.sdc"}]
+    write_sdc -no_timestamp $written
+    stamp $written "#" "" "Constraints of lpc, mode $mode, written by make views (flow/views.tcl) from the routed database."
+    exit
+}
+
+# TIMING VIEW
+# A model writer can count the clock port's driving cell into every arc, so
+# the view is timed from a copy of the constraints without set_driving_cell.
 set source_sdc [open $::env(SDC_FILE)]
 set model_sdc [open $views/lpc_model_$corner.sdc w]
 foreach line [split [read $source_sdc] \n] {
@@ -31,67 +63,39 @@ foreach line [split [read $source_sdc] \n] {
 }
 close $source_sdc
 close $model_sdc
-set ::clock_tree_built 1
 read_sdc $views/lpc_model_$corner.sdc
-read_spef $results/final.spef
 
-# TIMING VIEW
-write_timing_model -library_name lpc_[string tolower $corner] -cell_name lpc \
-    $views/lpc_[string tolower $corner].lib
+set library [string tolower $corner]
+write_timing_model -library_name lpc_$library -cell_name lpc $views/lpc_$library.lib
+stamp $views/lpc_$library.lib "/*" "*/" \
+    "Timing view of lpc at $corner, mode func, written by make views (flow/views.tcl) from the routed database."
 
 if {$corner ne "SS"} { exit }
 
 # ABSTRACT
-# The abstract covers the bounding box of the L. An OVERLAP obstruction
-# gives the L itself, so that the scheduler can be placed in the notch.
+# The abstract names the pins and the power straps. scripts/lef_outline.py
+# then gives it the L as OVERLAP and its obstructions, from the outline
+# written here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set notch {}
 foreach blockage [$block getBlockages] {
     set box [[$blockage getBBox] getBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set inner_x [expr {[$box xMin] / double($dbu)}]
-        set inner_y [expr {[$box yMin] / double($dbu)}]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && ![$blockage isSoft]} {
+        set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     }
 }
-set width [expr {[$die xMax] / double($dbu)}]
-set height [expr {[$die yMax] / double($dbu)}]
-
-# The routing blockages that keep this block's wires out of the notch are
-# dropped from the session first, or the abstract would close the notch to
-# the scheduler and the chip's wires.
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMin] == round($inner_x * $dbu) && [$box yMin] == round($inner_y * $dbu)} {
-        odb::dbObstruction_destroy $obstruction
-    }
+if {$notch eq ""} {
+    error "no hard placement blockage at the north-east corner of the die, so the notch is unknown"
 }
+set outline [open $views/lpc_outline.txt w]
+puts $outline [format "die %.3f %.3f" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+puts $outline [format "notch %.3f %.3f" {*}$notch]
+close $outline
 write_abstract_lef $views/lpc_abstract.lef
-set abstract [open $views/lpc_abstract.lef]
-set lef [open $views/lpc.lef w]
-set overlap 0
-set in_obstruction 0
-foreach line [split [read $abstract] \n] {
-    if {[string trim $line] eq "OBS"} {
-        set in_obstruction 1
-    } elseif {$in_obstruction && [string trim $line] eq "END"} {
-        # A reader whose technology lacks the OVERLAP layer drops what
-        # follows it, so it stands last.
-        puts $lef "    LAYER OVERLAP ;"
-        puts $lef [format "      RECT 0 0 %.3f %.3f ;" $width $inner_y]
-        puts $lef [format "      RECT 0 %.3f %.3f %.3f ;" $inner_y $inner_x $height]
-        set in_obstruction 0
-        incr overlap
-    }
-    puts $lef $line
-}
-close $abstract
-close $lef
-if {$overlap != 1} {
-    error "the abstract has $overlap obstruction sections, so the L was not written"
-}
 
-# NETLIST, PARASITICS AND CONSTRAINTS
+# NETLIST AND PARASITICS
 # Fillers and taps have no function and no timing view, so the netlist
 # leaves them out.
 set physical_cells {}
@@ -105,4 +109,3 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $views/lpc.v
 file copy -force $results/final.spef $views/lpc.spef
 file mtime $views/lpc.spef [clock seconds]
-write_sdc $views/lpc.sdc

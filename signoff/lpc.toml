@@ -156,3 +156,24 @@ sources.VSS = [
   ["M9", 52.052, 242.000], ["M9", 52.052, 246.000], ["M9", 52.052, 250.000], ["M9", 52.052, 254.000], ["M9", 52.052, 258.000], ["M9", 44.052, 242.000], ["M9", 44.052, 246.000], ["M9", 44.052, 250.000], ["M9", 44.052, 254.000], ["M9", 44.052, 258.000],
   ["M9", 100.052, 242.000], ["M9", 100.052, 246.000], ["M9", 100.052, 250.000], ["M9", 100.052, 254.000], ["M9", 100.052, 258.000], ["M9", 92.052, 242.000], ["M9", 92.052, 246.000], ["M9", 92.052, 250.000], ["M9", 92.052, 254.000], ["M9", 92.052, 258.000],
 ]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/lpc.lef"
+built = "build/views/lpc.lef"
+
+[[rebuilt]]
+committed = "views/lpc_ss.lib"
+built = "build/views/lpc_ss.lib"
+
+[[rebuilt]]
+committed = "views/lpc_ff.lib"
+built = "build/views/lpc_ff.lib"
+
+[[rebuilt]]
+committed = "views/lpc.sdc"
+built = "build/views/lpc.sdc"
+
+[[rebuilt]]
+committed = "views/lpc_shift.sdc"
+built = "build/views/lpc_shift.sdc"

@@ -91,15 +91,38 @@ $(FINAL_GDS): $(FLOW_DIR)/gds.sha
 	tail -n 1 $(FLOW_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# Each corner's timing view comes from a session with that corner alone. The
-# slow session also writes the abstract, netlist, parasitics and constraints.
-$(VIEW_STEM)_ss.lib $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).sdc &: $(VIEWS_DIR)/views_SS.sha
+# Each corner's timing view comes from a session with that corner alone, and
+# each mode's constraints from a session of their own. The slow session also
+# writes the abstract, netlist and parasitics, and scripts/lef_outline.py
+# gives the abstract the L and its obstructions.
+VIEW_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_GENERATOR = Abstract of lpc, written by make views (flow/views.tcl, scripts/lef_outline.py) from the routed database.
+VIEW_SCRIPTS = scripts/lef_outline.py $(SHIFT_SDC)
+
+views: $(VIEW_STEM)_shift.sdc
+
+$(VIEWS_DIR)/views_scripts.sha: FORCE
+	$(call content_hash,$(VIEW_SCRIPTS),echo)
+
+$(VIEW_STEM)_ss.lib $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM).spef &: $(VIEWS_DIR)/views_SS.sha \
+  $(VIEWS_DIR)/views_scripts.sha
+	rm -f $(VIEW_STEM).lef
 	$(VIEW_ENV) VIEW_CORNER=SS $(BACKEND_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_SS.log 2>&1 || \
 	  { tail -n 30 $(VIEWS_DIR)/views_SS.log; exit 1; }
+	python3 scripts/lef_outline.py --abstract $(VIEWS_DIR)/lpc_abstract.lef --outline $(VIEWS_DIR)/lpc_outline.txt \
+	  --tech $(VIEW_TECH_LEF) --clock clk_mc --clock clk_scan --generator "$(VIEW_GENERATOR)" --out $(VIEW_STEM).lef
 
 $(VIEW_STEM)_ff.lib: $(VIEWS_DIR)/views_FF.sha
 	$(VIEW_ENV) VIEW_CORNER=FF $(BACKEND_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_FF.log 2>&1 || \
 	  { tail -n 30 $(VIEWS_DIR)/views_FF.log; exit 1; }
+
+$(VIEW_STEM).sdc: $(VIEWS_DIR)/views_func.sha
+	$(VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(BACKEND_LAYOUT) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_func.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/views_func.log; exit 1; }
+
+$(VIEW_STEM)_shift.sdc: $(VIEWS_DIR)/views_shift.sha $(VIEWS_DIR)/views_scripts.sha
+	$(VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(BACKEND_LAYOUT) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_shift.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/views_shift.log; exit 1; }
 
 $(VIEW_STEM).gds: $(FINAL_GDS)
 	mkdir -p $(@D)

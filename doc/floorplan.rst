@@ -12,9 +12,14 @@ The floorplan is written by ``flow/floorplan.tcl`` with its parts in ``flow/macr
 Outline
 -------
 
-The size of the box is one variable of ``flow/floorplan.tcl``. We started from 290 x 290 um, and the first netlist
-moved it to 310 x 310 um (below). The final size is set at RTL freeze, from the cell area after hold repair, for 53%
-utilization of the L.
+The outline was fixed at RTL freeze (commit ``08850cb``): a 300 x 300 um bounding box whose north-east 150 x 150 um
+quarter is the notch. The size of the box is one variable of ``flow/floorplan.tcl``.
+
+The specification's 53% is the starting utilization: the frozen netlist as the floorplan holds it, with its scan flops
+and taps, plus the 16 macros, over the core of the L, before any clock tree, repair or hold buffer. For a square box
+of side s the core side is about s - 4.1 um, and the L holds three quarters of the core, so the side that gives 53%
+for an area A of cells and macros is about 4.1 + sqrt(A / 0.3975) um. The frozen netlist read 34,780 um2 at the
+floorplan of the 310 um box (run r02), which gives a side of 299.9 um, and 300 um was taken.
 
 .. list-table::
    :header-rows: 1
@@ -23,28 +28,27 @@ utilization of the L.
      - Figure
      - Derivation
    * - Die
-     - 310 x 310 um
-     - From the cell area of the first netlist (below)
+     - 300 x 300 um
+     - From the floorplan figure of the frozen netlist (above)
    * - Inner corner
-     - (154.98, 154.98) um
+     - (150.012, 150.120) um
      - Middle of the die, on the site and row grid
    * - Core area of the L
-     - 70,120 um2
+     - 65,637 um2
      - Core less the notch, with a 2 um margin snapped to the 0.054 um site and 0.27 um row
    * - Macros
      - 22,254 um2
      - 14 x 33.25 x 46.8 um plus 2 x 8.36 x 28 um
-   * - Cells at 53%
-     - 14,910 um2
-     - 0.53 x 70,120 um2 less the macros, taps included
+   * - Cells at the floorplan
+     - 12,516 um2
+     - Scan netlist and taps, no tree or repair buffer
+   * - Starting utilization
+     - 53.0%
+     - ``build/flow/reports/floorplan.txt``, held to 53% within one point by the floorplan check
 
-For a square box of side s the core side is about s - 4.1 um, and the L holds three quarters of the core. The side
-that gives 53% for a cell area A is then about 4.1 + sqrt((22,254 + A) / 0.3975) um.
-
-The first netlist of the full RTL (71,278 cells, 20,464 registers) has 11,300 um2 of cells after synthesis and
-13,520 um2 after the scan swap, placement and repair, taps included. In the 290 um box that is 58% of the L before
-the clock tree and hold repair. With about 1,000 um2 more for the tree and the hold buffers on the SRAM inputs, the
-formula gives a side of 310 um. A trial placement in a 310 um box came to 51% of the L.
+Placement, the tree and the hold repair add about 2,000 um2, so the L ends near 56% (the floorplan check reports the
+placed and final figures beside the starting one). The first netlist of the full RTL had been placed in a 290 um box
+(run r01) and the frozen one in a 310 um box (runs r02 to r05) before the outline was fixed.
 
 Macros
 ------
@@ -71,7 +75,7 @@ pins. The gap gets no rows, since it lies within the row halos.
    * - North-west, write path
      - ``u_staging`` banks 0 to 3, ``u_cwb`` low and high
      - Two rows against the north edge. Staging banks 0 and 2 (MY) face banks 1 and 3 (R0) across a channel. The write
-       buffer column (MY) stands back to back with banks 1 and 3 and faces the notch west edge across 23 um
+       buffer column (MY) stands back to back with banks 1 and 3 and faces the notch west edge across 28 um
    * - South-west, return path
      - ``u_return_queue`` banks 0 to 3
      - Two rows against the south edge, banks 0 and 2 (MY) facing banks 1 and 3 (R0), 20 um clear of the west edge so
@@ -101,22 +105,23 @@ outside the notch, inside the die, because the pin placer takes a pin that touch
      - Segments, south to north or west to east
    * - West
      - 566
-     - Read return (266) on 6 to 123 um, requests (42) on 125 to 147 um, write flits (258) on 149 to 192 um, below the
+     - Read return (266) on 6 to 128 um, requests (42) on 130 to 152 um, write flits (258) on 154 to 201 um, below the
        staging banks
    * - Notch west
      - 554
-     - Write control (42) by the inner corner, then data bits 511:256 beside ``u_cwb`` high and bits 255:0 beside
-       ``u_cwb`` low
+     - Write control (42) on 152 to 201 um by the inner corner, then data bits 511:256 on 201 to 251 um beside
+       ``u_cwb`` high and bits 255:0 on 251 to 296 um beside ``u_cwb`` low
    * - Notch south
      - 568
-     - Read commands (40) by the inner corner, then ``sch_dfi_phase``, valid, id and flag (16), then read data (512)
-       over the reassembly banks
+     - Read commands (40) on 152 to 164 um by the inner corner, then ``sch_dfi_phase``, valid, id and flag (16) on 164
+       to 172 um, then read data (512) on 172 to 296 um over the reassembly banks
    * - South
      - 124
-     - Register port and ``reg_cfg_phase`` (84) west of the middle, clocks, ``div_sync`` and resets (6) at the middle,
-       test pins (34) east of it
+     - Register port and ``reg_cfg_phase`` (84) on 113 to 146 um, clocks, ``div_sync`` and resets (6) on 147 to 153 um,
+       test pins (34) on 154 to 207 um
 
-The densest segment is the write flits, at 6 pins a um, which leaves a pitch of 0.34 um between pins of one layer.
+The densest segment is data bits 255:0 on the notch west edge, at 5.7 pins a um, which leaves a pitch of 0.35 um
+between pins of one layer.
 
 Power grid
 ----------
@@ -201,8 +206,11 @@ logic in that estimate has the timer's default activity, 7 mW against the 30 mW 
 the figure is low. The macro power is the specification's assumption, since the SRAM views give leakage only. The
 figures above were read on the grid of r03 and earlier, and ``make ir`` has not been run on the present one.
 
-First placement
----------------
+Placement
+---------
+
+``make density`` writes the table below, the area of each unit by region and a density map. The figures are those of
+the placement at the 300 um outline (run r07), before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -213,20 +221,20 @@ First placement
      - Macros
      - Row use
    * - North-west
-     - 10,305 um2
-     - 4,180 um2
+     - 11,627 um2
+     - 4,168 um2
      - 9,337 um2
-     - 41%
-   * - South-west
-     - 13,196 um2
-     - 4,830 um2
-     - 6,224 um2
-     - 37%
-   * - South-east
-     - 12,657 um2
-     - 4,510 um2
-     - 6,693 um2
      - 36%
+   * - South-west
+     - 14,612 um2
+     - 5,213 um2
+     - 6,224 um2
+     - 36%
+   * - South-east
+     - 14,064 um2
+     - 3,820 um2
+     - 6,693 um2
+     - 27%
 
 The placer pulls most of the staging directory into the south-west quadrant, toward the read sequencer that looks
-it up, and the densest 5 um bin is 71% full. ``make density`` writes this table, the area of each unit by region and a density map.
+it up, and the densest 5 um bin is 69% full.

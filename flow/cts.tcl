@@ -52,11 +52,10 @@ foreach net [small_gated_nets] {
 # The macro clock pins stay on the clock net. The tree builder gives each a
 # leaf buffer of its own on the register tree and balances it with the
 # registers.
-# The tree aims 10 ps below the constraints' 74 ps clock-path limit, since
-# its estimate comes before routing. The worst pins of run r05 were buffer
-# inputs at the end of 99 to 178 um of unbuffered wire, so no wire of the
-# tree may run longer than 80 um.
-clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none -max_slew 64 -distance_between_buffers 80
+# The tree aims at the constraints' clock-path limit. A lower aim or a
+# bound on the distance between buffers gave larger clusters and slower
+# edges after routing (run r07).
+clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none
 if {[llength [small_gated_nets]] > 0} {
     error "clock gates drive registers with no buffer: [lmap net [small_gated_nets] {$net getName}]"
 }

@@ -196,7 +196,7 @@ foreach clock $clocks {
         }
     }
 }
-lappend lines "Macro clock pins"
+lappend lines "Macro clock pins (estimates: their loads come from the macros' typical views)"
 lappend lines {*}[lsort $macro_lines]
 
 if {$failures == 0} {

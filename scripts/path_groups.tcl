@@ -108,7 +108,15 @@ if {$mode eq "measure"} {
                 if {![string is double -strict $slack]} {
                     fail "$from to $to ($delay) has no slack: $slack"
                 }
-                lappend row [format %.1f $slack] [get_full_name [get_property $path endpoint]]
+                # A path that starts or ends at a macro pin rests on the macros' typical view.
+                set macro 0
+                foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+                    set cells [get_cells -quiet -of_objects $pin]
+                    if {[llength $cells] == 1 && [string match fake* [get_property $cells ref_name]]} {
+                        set macro 1
+                    }
+                }
+                lappend row [format %.1f $slack][expr {$macro ? "*" : ""}] [get_full_name [get_property $path endpoint]]
             }
             puts $tsv [join $row \t]
         }
@@ -204,6 +212,10 @@ foreach from $clocks {
         lappend lines [format "%-8s %-8s %10s %10s %10s %10s  %s" $from $to {*}$cells $endpoint]
     }
 }
+
+lappend lines "A slack marked * is an estimate: its path starts or ends at an SRAM or register-file pin, whose view is"
+lappend lines "typical only. The constraints stand in for the missing corners with a derate of 0.90 and 1.10 on the macros'"
+lappend lines "delays and 1.10 on their setup and hold checks."
 
 set missing 0
 lappend lines ""

@@ -4,3 +4,6 @@ r02_place_310,dc846bf,place,310,68032,52.2,0.0,-8.3,,,13072,49.6,ADDRESS_MATCH_D
 r03_route_310,3053301,signoff,310,86323,55.3,0.0,6.9,1,9,13859,51.8,current RTL; WNS and hold from the sign-off slack check; overflow from the last global route round; DRC from the sign-off routing check
 r04_route_310,d04cc89,route,310,,52.8,0.0,5.0,0,0,,,RTL 3a9e3c3; flow figures after the ECO; crossings failed on a folded reset bypass; ir 1.17% VDD 1.85% VSS
 r05_signoff_310,8fb91a4,signoff,310,92337,68.0,0.0,6.2,0,0,14264.6,52.4,make signoff on a clean checkout; SIGNOFF PASS; WNS and hold from the sign-off slack check
+r06_route_300,9aeece1,signoff-part,300,93815,74.1,0.0,4.1,0,0,14717,56.3,outline 300 um; end-of-line fix at the inner corner; sign-off parasitics slack electrical clocks ir routing only; no clock slew limit
+r07_route_300,ea7b17e,route,300,,65.2,0.0,6.4,0,0,14439,55.9,clock-path limit 74 ps; tree aim 64 ps and 80 um; flow figures; clock slew report failed at 83.6 ps
+r08_route_300,042b078,route,300,93279,34.8,0.0,8.4,0,0,14558,56.1,tree built to the constraints limit; own reports pass; figures from the path-group table

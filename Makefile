@@ -18,8 +18,9 @@ MACRO_COUNT := 16
 SIGNOFF_CONFIG := signoff/lpc.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/lpc
-# A whole run that is to renew runs/signoff.csv takes SIGNOFF_FLAGS=--record.
-SIGNOFF_FLAGS ?=
+# make signoff holds the release bars, under which nothing may be open. A whole run that is to renew
+# runs/signoff.csv takes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?= --release
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 CI_DIR ?= build/ci
 CHECK_DIR ?= $(CI_DIR)

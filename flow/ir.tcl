@@ -38,7 +38,8 @@ foreach {net offset} {VDD 0.0 VSS 25.0} {
     set sources [open $results/ir_$net.vsrc w]
     for {set x [expr {$offset + $bump_pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
         for {set y [expr {$offset + $bump_pitch / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-            if {$x * $dbu >= [$notch_box xMin] && $y * $dbu >= [$notch_box yMin]} continue
+            # A pad that reaches into the notch would land on the scheduler.
+            if {($x + $bump_pad / 2) * $dbu > [$notch_box xMin] && ($y + $bump_pad / 2) * $dbu > [$notch_box yMin]} continue
             puts $sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $supply]
         }
     }

@@ -37,5 +37,6 @@ checkout rebuilds the same layout.
      - Final DEF
 
 Global routing ended with no overflow after seven extra passes, and detailed routing with no violation. The hand-off
-views built from this database read back within 0.4 ps of flat timing. Hold at FF rests on the SRAM data inputs, whose
-view is typical only, so that figure is an estimate.
+views built from this database read back within 0.4 ps of flat timing. The worst hold of the path-group table lies
+between registers. The flow's own worst hold at FF (+7.5 ps) lies at an SRAM data input of a staging bank, whose view
+is typical only, so that figure is an estimate.

@@ -175,7 +175,8 @@ Read return
 
 Each read returns exactly four flits, flit 0 first, each with the read's tag. The four flits of one read are presented
 before any flit of another read, and ``host_rdata_valid`` may drop between them. Reads return in any order, also reads of
-one pair. The block never interprets tags, so a tag may be reused at any time.
+one pair, within the round robin among ready reads (Ordering and collisions). The block never interprets tags, so a tag
+may be reused at any time.
 
 ``host_rdata_ready`` may stay low for any time (a mesh credit stall). The mesh must not make it depend on
 ``host_req_ready`` or ``host_wdata_ready``.
@@ -208,7 +209,7 @@ Requirements on the scheduler
   write access that it has accepted. While ``rst_dfi_n`` is low, ``sch_wr_ready``, ``sch_rd_cmd_ready`` and
   ``sch_rd_valid`` are low.
 - An access address that was never written returns flag 0.
-- We size the address match for a round trip of at most 40 ns from command acceptance to its data.
+- The address match is sized for a round trip of at most 40 ns from command acceptance to its data.
 
 Access format
 -------------
@@ -398,7 +399,15 @@ request port.
    * - Two reads forwarded from one staging slot
      - Both are answered from that slot. The slot is not reused before the last of them has read its data.
    * - Requests to different pairs
-     - No ordering between them at the scheduler or in the read returns.
+     - No ordering between them at the scheduler or in the read returns, apart from the round robin among ready reads.
+   * - Reads ready together
+     - A read is ready for its half-1 command from the clk_dfi edge that returns its plain half 0, and ready for its
+       return from the edge that returns its last needed half. Half-1 commands and returns are each taken round robin
+       among the ready reads by id, upward from the id after the last one taken, and from 0 after the highest id. Take
+       a read R and the reads that become ready after R but are taken before it (half-1 command accepted at
+       ``sch_rd_cmd``, or first flit at ``host_rdata``). In the order taken, each lies nearer below R's id than the one
+       before it, counting ``(R's id - its id) mod ADDRESS_MATCH_DEPTH``. So none of them passes R twice, and at most
+       ``ADDRESS_MATCH_DEPTH - 1`` pass it (31 in this build).
    * - Request and flit in one cycle
      - Both are taken. A flit may arrive before its request.
    * - Read return and request in one cycle

@@ -29,6 +29,10 @@ Files
      - Pairs with their expected encoding and access, written by ``lpc_model.py --vectors``
    * - ``tests/cases/bench_collisions.txt``
      - Scripted collision cases read by ``test=collisions``
+   * - ``tests/cases/read_order_completion_pick.diff``, ``tests/cases/read_order_second_start.diff``
+     - RTL edits that break the round robin among ready reads, to show that the bench fails on them
+   * - ``tests/cases/reset_dfi_entry_position.diff``
+     - RTL edit that loses one entry's place in the load order, to show that ``test=reset_dfi`` fails on it
 
 The bench builds with ``verilator --binary --timing`` from the RTL files of ``design.json`` and the macro models in
 ``tb/models/``, and each run is one plusargs entry with ``+period_ns=`` added last.
@@ -56,6 +60,17 @@ two monitors tie the copy to the block:
 Every bench process acts at the falling edge of clk_mc. A transfer is resolved one tick later, from the outputs seen
 before the rising edge and the inputs as that edge saw them, so a reset asserted between edges is seen by the bench
 exactly as by the block.
+
+Start state
+~~~~~~~~~~~
+
+The bench is built with ``--x-initial unique``, so the plusargs ``+verilator+rand+reset+2 +verilator+seed+N`` give
+every register of the block, every word of the SRAM and register-file models and every uninitialised bench variable a
+random value at time 0. Without them everything starts at 0. ``+random_start`` tells the bench that the start is
+random. Power-on then holds all three resets for exactly the 64-cycle minimum of the interface, with ``div_sync``
+pulsed in cycle 12, and the bench fails the run unless at least a quarter of the 894 output bits read 1 before the
+first clock edge. Every output comes from a register, so these bits show the start state at the ports. Every run
+prints the count.
 
 Host driver
 ~~~~~~~~~~~
@@ -117,6 +132,14 @@ How the scoreboard decides
    * - Valid and payload
      - Host return, write access and read command outputs must hold valid and payload while ready is low, except
        across a reset of their own domain.
+   * - Order of ready reads
+     - A read joins a list when the scheduler returns its plain half 0 (half-1 command due) or its last needed half
+       (return due), in the order of those returns, one a clk_dfi edge. At each accepted half-1 command and at the
+       first flit of each return, the reads of that kind listed before it count as passed. For each of them the
+       distance ``(its id - passing id) mod 32`` must fall with every pass and never be 0, so no read passes it twice
+       and at most 31 pass it. A return is matched to its read by pair, and while another read of the pair is out the
+       reads of that pair leave the list. Reads that ``rst_mc_n`` dropped are not listed, and the list is emptied at
+       ``rst_mc_n`` and ``rst_dfi_n``, after which replays go first.
    * - Latency
      - Write: clk_mc cycles from the edge of a pair's last flit (request already taken) to the edge after which its
        first access shows. Second fetch: clk_dfi cycles from the edge that returns a plain half 0 to the edge after
@@ -184,23 +207,28 @@ so the two implementations of the format are kept in step.
    * - ``+test=ready +seed=5 +scan_ns=10``
      - Mixed traffic on 24 pairs under six sets of patterns at ``host_rdata_ready``, ``sch_wr_ready`` and
        ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle pulses, bursts, and mixtures. ``clk_scan`` runs
-       at 100 MHz throughout with ``test_mode`` at 0.
+       at 100 MHz throughout with ``test_mode`` at 0. Then reads ready together: 400 reads of fresh pairs, 80% plain,
+       under a bursty ``sch_rd_cmd_ready`` with scheduler delays of 8 to 22 cycles, and 300 reads, half plain, under a
+       bursty ``host_rdata_ready``. The run fails unless some read is passed three times in each part of the check.
      - R3
-   * - ``+test=reset_mc +seed=6``
-     - ``rst_mc_n`` alone for 8 cycles in mid-traffic at each of the four clk_mc phases of a clk_cfg cycle, with the
-       scheduler's ready stalled 40 cycles ahead so that the port and skid registers of the clk_dfi side hold two
-       commands and two accesses; a read and a write in the first cycle after the release; read-back of every pair.
+   * - ``+test=reset_mc +seed=6 +random_start +verilator+rand+reset+2 +verilator+seed+6``
+     - From a random start. ``rst_mc_n`` alone for 8 cycles in mid-traffic at each of the four clk_mc phases of a
+       clk_cfg cycle, with the scheduler's ready stalled 40 cycles ahead so that the port and skid registers of the
+       clk_dfi side hold two commands and two accesses; a read and a write in the first cycle after the release;
+       read-back of every pair.
      - R5, R6, R7, S4
-   * - ``+test=reset_dfi +seed=7``
-     - ``rst_dfi_n`` alone for 8 clk_dfi cycles at each phase, with read commands outstanding (the run prints how many
-       and fails on none), long scheduler delays, traffic going on, and a read and a write in the first cycle after the release.
+   * - ``+test=reset_dfi +seed=7 +random_start +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start. ``rst_dfi_n`` alone for 8 clk_dfi cycles at each phase, with read commands outstanding
+       (the run prints how many and fails on none), long scheduler delays, traffic going on, and a read and a write in
+       the first cycle after the release. Then ``rst_dfi_n`` once for each of the 32 ids while its half-0 command is at
+       the scheduler under 40 ns delays, so that every entry must issue its command again.
      - R5, R6, S2
-   * - ``+test=reset_cfg +seed=8``
-     - ``rst_cfg_n`` alone for 8 clk_cfg cycles at each phase, after non-default settings, under traffic; a register
-       read in the first clk_cfg cycle after the release; every register and counter afterwards.
+   * - ``+test=reset_cfg +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8``
+     - From a random start. ``rst_cfg_n`` alone for 8 clk_cfg cycles at each phase, after non-default settings, under
+       traffic; a register read in the first clk_cfg cycle after the release; every register and counter afterwards.
      - R5
-   * - ``+test=reset_all +seed=9``
-     - All three resets at their minimum lengths together at each phase, and once with the
+   * - ``+test=reset_all +seed=9 +random_start +verilator+rand+reset+2 +verilator+seed+9``
+     - From a random start. All three resets at their minimum lengths together at each phase, and once with the
        releases in reverse order; accesses after each release; read-back and every register.
      - R5, R6, R7
    * - ``+test=div_sync +seed=1``
@@ -246,9 +274,18 @@ four flits, a held answer), so they are tasks in ``tb/lpc_tb_tests.svh``, one fo
 Results
 -------
 
-All twelve runs pass on the RTL of this tree, and also from random and all-ones start states and with seeds 1 to
-12. The runs take 3 s together on the RTL. Coverage and mutants come from the sign-off command over all twelve
-runs.
+All twelve runs pass on the RTL of this tree in the sign-off bench check, in 1.7 s together (0.03 to 0.35 s a run).
+Run straight from the same build, each of the twelve tests also passes with seeds 1 to 12 from a zero start, and the
+four reset tests with seeds 1 to 12 from random starts (simulator seeds 21 to 32). The four reset runs of the list
+start from random states with seeds 6 to 9, which set 429 to 450 of the 894 output bits before the first edge. The
+other eight runs start from zeros on the RTL.
+
+At gate level the sign-off gatesim check runs every run on the synthesized and the final netlist from three random
+starts and from all ones, and its start options come after the plusargs, so they replace those of the reset runs.
+It last ran in sign-off run r05 (24 of 24 passed), on the bench before the order check and the random-start runs.
+
+Coverage and mutants come from the sign-off command over all twelve runs (``signoff run --only
+design,bench,coverage,mutants`` on this tree).
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +309,37 @@ runs.
      - 100 % (761 of 761)
      - 90 %
    * - Branch coverage
-     - 98.5 % (394 of 400)
+     - 100 % (388 of 388)
      - 90 %
    * - Mutants caught, all modules
-     - 29 of 30
+     - 30 of 30
      - 26
    * - Mutants caught, control logic
-     - 19 of 20
+     - 20 of 20
      - 14
 
-The six branches not covered are the ``test_mode`` arms of the reset and hold selects in ``lpc_clocking``, which
-only scan reaches. No coverage exclusion is used.
+No coverage exclusion is used.
 
-Two mutants survive, and both only change which of several ready reads goes first:
+Before the order check two mutants survived (29 of 30 and 19 of 20 caught), both changing only which of several
+ready reads goes first: bit 29 of the upward search in the completion pick stuck at 0, and the start of the half-1
+pick moved in the cycles without a pick instead of at each pick. ``test=ready`` now catches both. The same two edits,
+made by hand in a copy of the RTL (``tests/cases/read_order_completion_pick.diff`` and
+``tests/cases/read_order_second_start.diff``, applied with ``git apply``), fail ``test=ready`` as the mutants do, with
+lines such as "read return of id 30 (pair 15e18311) passes id 29, ready earlier, from 31 ids below it after a pass
+from 1 below (pass 24)" and "half-1 command of id 5 (pair 2efcae36) passes id 2, ready earlier, from 29 ids below it
+after a pass from 26 below (pass 3)". The completion edit also fails ``test=collisions``. Under the completion mutant
+id 29 was passed 148 times, against the bound of 31.
 
-- ``lpc_read_seq_arbiter`` line 25 in the completion pick, which then always takes the lowest id instead of going
-  round.
-- ``lpc_read_seq`` line 223, which moves the start of the second-half pick at the wrong times.
+Moving the reset runs to random starts let a third mutant survive: the position of entry 15 in the load order
+recorded on reissues instead of first loads, so that ``rst_dfi_n`` skips its command. The zero start had caught it
+by chance. The pass of ``rst_dfi_n`` over every id in ``test=reset_dfi`` was added for it, and the edit made by hand
+(``tests/cases/reset_dfi_entry_position.diff``) fails that run from zero, all-ones and random starts with "not quiet
+after 20000 cycles ... 1 forgotten".
 
-The interface leaves the order of read returns and of commands to different pairs free and gives no bound on read
-latency under load, so no check at the ports can tell these apart. The second-fetch limit is measured only with the
-block otherwise idle, where the order makes no difference.
+The random start was also checked in a copy of the bench that reads the macro models at time 0. Seed 6 set 117,440
+of 229,376 SRAM bits, 3,968 of 8,192 register-file bits and 47 of 105 bits of nine read-sequencer registers, and a
+zero start set none. With ``rst_mc_n`` never asserted at power-on, ``test=reset_mc`` passed from a zero start for
+seeds 1 to 24, and failed from a random start for one of 24 seeds (seed 4, read returns with a tag that no read had).
 
 The throughput figures are taken at the host ports over the window, where a pair arrives every four cycles while the
 block keeps up. If the lag from host to scheduler (writes) or from request to last flit (reads) grows by more than 24
@@ -316,7 +363,8 @@ Not checked
 - Unaligned register addresses, and the bits of CONTROL above bit 1 when written.
 - Round trips above 40 ns, except where the scheduler's single data port must delay a return (counted and printed)
   and the command that ``test=collisions`` leaves unanswered until ``rst_dfi_n``.
-- Fairness between reads that are ready together (see the two surviving mutants).
+- The order of half-0 commands, and that half-1 commands go ahead of them.
+- In the order of returns, reads of a pair while another read of that pair is out.
 - Resets shorter than the minimum lengths, and a second ``div_sync`` pulse within a realigning cycle.
 - The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 12 cycles into reset).
-- A random register state at power-on. Every bench run starts from the simulator's own initial values.
+- A random start for the eight runs other than the reset runs, on the RTL. Only gatesim runs them from random states.

@@ -62,6 +62,7 @@ module lpc_tb;
   int error_count = 0;
   bit running = 0;
   bit trace = 0;
+  bit random_start = 0;                       // every register and macro word random at time 0
   event tick_done;
 
   // RANDOM NUMBERS
@@ -107,6 +108,20 @@ module lpc_tb;
 
   function automatic void note(string message);
     $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  // START STATE
+  // Every output comes from a register, so its bits before the first clock edge show the start
+  // state. A random start sets about half of them, and a start of all ones nearly all.
+  function automatic void check_start_state();
+    logic [893:0] outputs = {host_req_ready, host_wdata_ready, host_rdata_valid, host_rdata, host_rdata_tag,
+                             sch_wr_valid, sch_wr_addr, sch_wr_data, sch_wr_flag, sch_rd_cmd_valid, sch_rd_cmd_addr,
+                             sch_rd_cmd_id, sch_dfi_phase, reg_ack, reg_rdata, reg_cfg_phase};
+    int ones = $countones(outputs);
+    note($sformatf("start state: %0d of %0d output bits at 1 before the first clock edge", ones, $bits(outputs)));
+    if (random_start && ones < $bits(outputs) / 4)
+      fail($sformatf("random start asked for, but only %0d of %0d output bits are 1 before the first clock edge",
+                     ones, $bits(outputs)));
   endfunction
 
   // CYCLES AND DIVIDER MODEL
@@ -589,6 +604,99 @@ module lpc_tb;
       write_flit_times.push_back(at_edge);
   endfunction
 
+  // READS READY TOGETHER
+  // The block takes ready reads round robin by id, upward from the id after the last one taken. So
+  // every read that becomes ready after a waiting read W and is taken before it must lie nearer below
+  // W's id, counted modulo the depth, than the read taken before it, and none can pass W twice. Ready
+  // times are the order of the returned halves, one a clk_dfi edge. The list restarts at every
+  // rst_mc_n and rst_dfi_n, after which replays go first.
+  localparam int HALF1_PICK = 0;              // plain half 0 returned, half-1 command due
+  localparam int RETURN_PICK = 1;             // last needed half returned, host return due
+
+  typedef struct {
+    int kind;
+    int id;
+    logic [30:0] pair;
+    int distance;                             // ids below this read of the last read that passed it
+    int passes;
+  } ready_read_t;
+
+  ready_read_t ready_reads[$];                // oldest first
+  int passes_max[2] = '{0, 0};
+  longint passes_total[2] = '{0, 0};
+
+  function automatic void clear_ready();
+    ready_reads.delete();
+  endfunction
+
+  // A read is listed for its return only while the host still waits for a read of its pair, which
+  // leaves out reads that rst_mc_n dropped.
+  function automatic void mark_ready(int kind, logic [5:0] id, logic [30:0] pair);
+    bit awaited = kind == HALF1_PICK;
+    for (int tag = 0; tag < 256 && !awaited; tag++)
+      foreach (reads[tag][i])
+        if (reads[tag][i].pair == pair)
+          awaited = 1;
+    if (awaited)
+      ready_reads.push_back('{kind: kind, id: int'(id), pair: pair, distance: DEPTH, passes: 0});
+  endfunction
+
+  // A return frees its id before the host sees it, so a waiting read can share its id with a newer one
+  // only after it has been taken.
+  function automatic void take_ready(int taken);
+    ready_read_t read = ready_reads[taken];
+    string what = read.kind == HALF1_PICK ? "half-1 command" : "read return";
+    for (int i = 0; i < taken; i++) begin
+      int distance = (ready_reads[i].id - read.id + DEPTH) % DEPTH;
+      if (ready_reads[i].kind != read.kind)
+        continue;
+      passes_total[read.kind]++;
+      ready_reads[i].passes++;
+      if (ready_reads[i].passes > passes_max[read.kind])
+        passes_max[read.kind] = ready_reads[i].passes;
+      if (distance == 0 || distance >= ready_reads[i].distance)
+        fail($sformatf("%s of id %0d (pair %h) passes id %0d, ready earlier, from %0d ids below it after a pass from %0d below (pass %0d); ready reads must be taken round robin",
+                       what, read.id, read.pair, ready_reads[i].id, distance, ready_reads[i].distance,
+                       ready_reads[i].passes));
+      ready_reads[i].distance = distance;
+    end
+    ready_reads.delete(taken);
+  endfunction
+
+  function automatic void half1_taken(logic [5:0] id);
+    foreach (ready_reads[i])
+      if (ready_reads[i].kind == HALF1_PICK && ready_reads[i].id == int'(id)) begin
+        take_ready(i);
+        return;
+      end
+  endfunction
+
+  // A return is matched to its read by the pair. Where another read of the pair is still out, the
+  // match is unsure and the reads of that pair leave the list.
+  function automatic void read_returned(logic [30:0] pair);
+    int match = -1;
+    int candidates = 0;
+    int others = 0;
+    foreach (ready_reads[i])
+      if (ready_reads[i].kind == RETURN_PICK && ready_reads[i].pair == pair) begin
+        match = i;
+        candidates++;
+      end
+    if (candidates == 0)
+      return;
+    for (int tag = 0; tag < 256; tag++)
+      foreach (reads[tag][i])
+        if (reads[tag][i].pair == pair)
+          others++;
+    if (candidates == 1 && others == 0) begin
+      take_ready(match);
+      return;
+    end
+    for (int i = ready_reads.size() - 1; i >= 0; i--)
+      if (ready_reads[i].kind == RETURN_PICK && ready_reads[i].pair == pair)
+        ready_reads.delete(i);
+  endfunction
+
   function automatic void return_flit(logic [7:0] tag, logic [255:0] data, longint at_edge);
     int found = -1;
     if (!return_active) begin
@@ -608,6 +716,7 @@ module lpc_tb;
       end
       return_read = reads[tag][found];
       reads[tag].delete(found);
+      read_returned(return_read.pair);
       return_active = 1;
       return_tag = tag;
       return_index = 0;
@@ -837,6 +946,7 @@ module lpc_tb;
   function automatic void read_command(logic [31:0] address, logic [5:0] id);
     bit half = address[0];
     bit reissue = 0;
+    bit orphan_half1 = half && id_state[id] == ID_WAIT1 && id_after_mc_reset[id];
     if (id >= DEPTH)
       fail($sformatf("read command id %0d is not below ADDRESS_MATCH_DEPTH", id));
     case (id_state[id])
@@ -864,7 +974,9 @@ module lpc_tb;
     last_command_cycle = cycle;
     last_command_address = address;
     // A command that the clk_dfi side held through rst_mc_n belongs to a dropped read.
-    id_after_mc_reset[id] = in_mc_reset_span() || (held_valid && address == held_address && id == held_id);
+    // A half-1 command for an id whose read rst_mc_n dropped is the dropped read's, sent from the skid.
+    id_after_mc_reset[id] = in_mc_reset_span() || (held_valid && address == held_address && id == held_id) ||
+                            orphan_half1;
     if (held_valid && address == held_address && id == held_id)
       held_valid = 0;
     else if (!id_after_mc_reset[id] && !half && dropped_pairs.exists(address[31:1])) begin
@@ -872,6 +984,8 @@ module lpc_tb;
       late_orphans++;
     end
     id_reissued[id] = reissue;
+    if (half && !reissue)
+      half1_taken(id);
     scheduler_outstanding++;
     if (half) begin
       second_fetches++;
@@ -890,6 +1004,9 @@ module lpc_tb;
       return;
     end
     scheduler_outstanding--;
+    if (rst_mc_n && rst_dfi_n && !id_after_mc_reset[id])
+      mark_ready(id_state[id] == ID_HALF0 && flag_id(flag) == 0 ? HALF1_PICK : RETURN_PICK, id,
+                 id_address[id][31:1]);
     if (id_state[id] == ID_HALF0 && flag_id(flag) == 0 && !id_after_mc_reset[id]) begin
       id_state[id] = ID_WAIT1;
       if (!id_reissued[id])

@@ -74,11 +74,13 @@
     case (domain)
       MC: begin
         rst_mc_n = 0;
+        clear_ready();
         reset_assert[MC] = cycle;
         reset_release[MC] = NEVER;
       end
       DFI: begin
         rst_dfi_n = 0;
+        clear_ready();
         reset_assert[DFI] = dfi_count;
         reset_release[DFI] = NEVER;
         if (scheduler_lag > 0)
@@ -195,6 +197,7 @@
     orphan_count = 0;
   endfunction
 
+  // From a random start state the three resets are released at the power-on minimum of 64 cycles.
   task automatic power_on();
     wait_cycles(12);
     div_sync = 1;
@@ -202,7 +205,10 @@
     div_sync = 0;
     wait_cycles(4);
     checks_on = 1;
-    wait_cycles(64);
+    if (random_start)
+      wait_cycles(64 - int'(cycle));
+    else
+      wait_cycles(64);
     for (int order = random_range(0, 5), n = 0; n < 3; n++) begin
       int domain = (order + n * (order % 2 ? 2 : 1)) % 3;
       release_reset(domain);
@@ -1133,6 +1139,41 @@
     flit_rate = 100;
     readies_on();
     wait_quiet();
+    reads_ready_together();
+  endtask
+
+  // Reads of fresh pairs that keep many reads ready at once. Mostly plain pairs behind a bursty
+  // sch_rd_cmd_ready and long scheduler delays pile up half-1 commands, and a bursty host credit
+  // then piles up complete reads in front of a full return queue.
+  task automatic reads_ready_together();
+    int earlier_max[2] = passes_max;
+    passes_max = '{0, 0};
+    for (int round = 0; round < 2; round++) begin
+      logic [30:0] pairs[$];
+      repeat (round == 0 ? 400 : 300) begin
+        logic [30:0] pair = fresh_pair();
+        int kind = chance(round == 0 ? 80 : 50) ? 0 : random_range(1, 6);
+        preload_pair(pair, make_pair(kind), kind);
+        pairs.push_back(pair);
+      end
+      if (round == 0) begin
+        cmd_mode = READY_BURSTS;
+        delay_min = 8;
+      end else begin
+        rdata_mode = READY_BURSTS;
+      end
+      read_back(pairs);
+      readies_on();
+      wait_quiet();
+      delay_min = 3;
+    end
+    note($sformatf("reads ready together: one read passed by up to %0d half-1 commands and %0d returns",
+                   passes_max[HALF1_PICK], passes_max[RETURN_PICK]));
+    if (passes_max[HALF1_PICK] < 3 || passes_max[RETURN_PICK] < 3)
+      fail("no read was passed three times by reads ready after it, too little to check the order among ready reads");
+    for (int kind = 0; kind < 2; kind++)
+      if (earlier_max[kind] > passes_max[kind])
+        passes_max[kind] = earlier_max[kind];
   endtask
 
   // RESETS ALONE AND TOGETHER
@@ -1202,10 +1243,40 @@
       readies_on();
       check_pool();
     end
+    reset_dfi_each_id();
     delay_min = 3;
     register_write(REG_CONTROL, 32'h3);
     traffic(300, 50);
     wait_quiet();
+  endtask
+
+  // rst_dfi_n while each id in turn has a half-0 command at the scheduler, so that every entry must
+  // find its first load in the load order and issue it again. Ids are taken lowest first, so a burst
+  // of id + 1 reads under long scheduler delays reaches the id.
+  task automatic reset_dfi_each_id();
+    delay_min = round_trip_limit;
+    delay_max = round_trip_limit;
+    for (int id = 0; id < DEPTH; id++) begin
+      logic [30:0] pairs[$];
+      bit loaded = 0;
+      repeat (id + 1) begin
+        pairs.push_back(fresh_pair());
+        preload_pair(pairs[$], random_pair(), 0);
+      end
+      read_back(pairs);
+      for (int n = 0; n < 600 && !loaded; n++) begin
+        @(tick_done);
+        loaded = at_dfi && id_state[id] == ID_HALF0;
+      end
+      if (!loaded)
+        fail($sformatf("no half-0 command with id %0d at the scheduler", id));
+      assert_reset(DFI);
+      wait_cycles(16);
+      release_reset(DFI);
+      wait_quiet();
+    end
+    delay_min = 3;
+    delay_max = round_trip_limit;
   endtask
 
   task automatic test_reset_cfg();
@@ -1429,6 +1500,9 @@
     if (late_orphans != 0)
       note($sformatf("%0d commands of reads dropped by rst_mc_n were sent after the reset from behind the port register",
                      late_orphans));
+    note($sformatf("reads passed by reads ready after them: %0d times by half-1 commands and %0d by returns, at most %0d and %0d times one read",
+                   passes_total[HALF1_PICK], passes_total[RETURN_PICK], passes_max[HALF1_PICK],
+                   passes_max[RETURN_PICK]));
     if (slow_returns != 0)
       note($sformatf("%0d read returns took longer than 40 ns because of port contention", slow_returns));
     if (error_count == 0)
@@ -1447,6 +1521,7 @@
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("scan_ns=%f", scan_ns));
     trace = $test$plusargs("trace");
+    random_start = $test$plusargs("random_start");
     random_state = {32'(seed) * 32'h9E37_79B9 + 32'h1, ~32'(seed)};
     for (int i = 0; i < 256; i++)
       tag_busy[i] = 0;
@@ -1459,6 +1534,7 @@
     end
     for (int k = 0; k < 7; k++)
       encoding_sent[k] = 0;
+    clear_ready();
     settings.push_back('{control: CONTROL_RESET, enables: ENABLE_RESET, start: 0, definite: 0});
     round_trip_limit = $rtoi(40.0 / (2.0 * period_ns));
     delay_max = round_trip_limit;
@@ -1476,6 +1552,10 @@
       if (scan_ns > 0.0)
         forever
           #(scan_ns / 2.0) clk_scan = !clk_scan;
+      begin
+        #0.1;
+        check_start_state();
+      end
       forever begin
         @(tick_done);
         if (cycle > watchdog_cycles || error_count >= 20) begin

@@ -38,7 +38,7 @@ Macro clock pins
 
 The 18 clock pins of the 16 macros stay on the clock net while the tree is built. The tree builder gives each pin a
 leaf buffer of its own, fed from a net of the ungated register tree, and balances it with the registers. On the
-placement of an earlier netlist we also built the tree with the macro pins disconnected, and hung each macro
+placement of an earlier netlist the tree was also built with the macro pins disconnected, and each macro was hung
 afterwards on a new leaf buffer, fed from the register tree net whose arrival came closest to 20 ps ahead of the
 register mean. The staging and write buffer macros lie more than 100 um from any ungated leaf, and by the placement
 estimate their pins came out at 273 to 304 ps at SS, against 261 to 272 ps with the tree builder's own leaves. The
@@ -108,7 +108,7 @@ Sign-off reads clock slew at the typical corner only, and holds register clock p
 tree is built and repaired at SS, so the constraints bound every clock path at SS by that bar scaled by the kit's
 slow-to-typical slew ratio.
 
-We measured the ratio in the kit's NLDM tables as the output transition at SS over that at TT, for equal input slew
+The ratio is measured in the kit's NLDM tables as the output transition at SS over that at TT, for equal input slew
 and load. The table points taken are those with an input slew of 5 to 80 ps and a typical output transition of up to
 100 ps, which is the range that a tree near the limit sees.
 
@@ -136,7 +136,7 @@ and load. The table points taken are those with an input slew of 5 to 80 ps and 
      - 1.43
      - 1.49
 
-The smallest ratio is the falling output of BUFx16f at its heavier loads. We take it rather than a median, so that no
+The smallest ratio is the falling output of BUFx16f at its heavier loads. It is taken rather than a median, so that no
 cell of the tree is allowed more at SS than the bar allows at TT: 60 ps times 1.24 gives 74.6 ps, rounded down to
 74 ps. Both modes set ``set_max_transition -clock_path 74`` on all their clocks.
 

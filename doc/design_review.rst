@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reading alone, in passes that each hunted one
 kind of failure: ordinary operation, then limits, errors and mode changes, then budgets. A second reading of the plan
-later added cases S1 to S5. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+later added cases S1 to S5, and a reading of the implementation at commit ``3b605a3`` added cases T1 to T8. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -110,3 +110,53 @@ named by their plusargs (Verification).
      - Scan capture hold is never timed, and the bypassed dividers move clk_dfi sinks early against clk_mc
      - ``shift`` holds only test_mode, leaving scan_en free, so capture paths are timed and repaired at both corners
      - Sign-off timing in ``shift`` at SS and FF
+   * - T1
+     - high
+     - The constraints bound no clock slew, and sign-off reads clock slew only at TT, so a clock edge at SS can be
+       slower than any corner checks
+     - ``set_max_transition -clock_path 74`` in both modes, derived from the typical bar and the kit's slow-to-typical
+       slew ratio (Clock tree, Clock slew); the tree is built to it at SS
+     - Clock slew report of ``make signoff`` at SS and FF in func and shift, seen to fail on
+       ``tests/cases/clock_slew_tight.sdc``; runs r07 (missed at 83.6 ps) and r08
+   * - T2
+     - medium
+     - Paths at SRAM and register-file pins rest on typical-only views, and the figures read as corner figures
+     - The path-group table and the clock report mark them as estimates; the run records and the README name the
+       derate that stands in for the missing corners (cell delay 0.90 early and 1.10 late, checks 1.10)
+     - ``doc/reports/path_groups.txt``, ``doc/reports/clock_SS.txt``, ``doc/reports/clock_FF.txt``
+   * - T3
+     - low
+     - The opening gives about 50,000 cells where synthesis gives 68,098
+     - The planned size is stated as measured at ADDRESS_MATCH_DEPTH 32, with its cause (the units' widths and the
+       inverter that each QN-only flop brings)
+     - Runs r01 and r02; README
+   * - T4
+     - medium
+     - Two mutants that change the order among ready reads survive, since the interface gives the order no bound
+     - The round robin among ready reads and its bound (at most ADDRESS_MATCH_DEPTH - 1 reads pass a ready read, none
+       twice) stated at the ports (Interface, Ordering and collisions)
+     - Bench ``test=ready`` (order check under loads that keep several reads ready);
+       ``tests/cases/read_order_completion_pick.diff`` and ``tests/cases/read_order_second_start.diff``; sign-off
+       ``mutants``
+   * - T5
+     - medium
+     - The resets are never run from a random register and memory state, although the requirements ask for it
+     - The four reset runs start from random flops and macro contents, and check that the start shows at the ports
+     - Bench ``test=reset_mc``, ``test=reset_dfi``, ``test=reset_cfg``, ``test=reset_all`` with ``+random_start``
+   * - T6
+     - low
+     - The router reports an M2 end-of-line marker at the notch's inner corner, between a rail end and the notch
+       obstruction
+     - The rows beside the inner corner stop four sites short of it
+     - Runs r06 to r08: the router reports no marker
+   * - T7
+     - low
+     - The macro power reads as twice the specification's assumption, with no word on how it is formed
+     - README and Integration say that sign-off adds the specification's macro figure to each macro's own library
+       power under the workload
+     - Sign-off ``power``; README
+   * - T8
+     - medium
+     - ``make ir`` was never run on the present grid, so the flow's own drop estimate checks nothing
+     - ``make ir`` runs on the final database with its extracted parasitics and the bump sources
+     - Run r08; README compares it with sign-off's ``ir``

@@ -172,7 +172,7 @@ the default arrays break the kit's cut spacing there. Straps stop 0.45 um short 
 scheduler pins keep their tracks, and the two rows below the notch are left out so that the top rail of the
 south-east arm still meets its straps.
 
-We size the grid for the write path, the densest region for power, and use it over the whole L. The write path holds
+The grid is sized for the write path, the densest region for power, and used over the whole L. The write path holds
 six of the 4 mW macros and the compressor in its 145 x 145 um quadrant, about 2 W/mm2 against 1.4 W/mm2 for the L.
 
 - A macro draws 6.3 mA through its M4 stripes, and the drop concentrates there. With M5 and M6 straps every 10.8 um

@@ -86,7 +86,7 @@ perform at each clk_dfi edge. Forwards are taken by the return queue on the clk_
    * - Resets
      - Each domain goes through a stage-2 cycle (readies and valids low), one clear cycle and a release cycle, in its
        own clock. clk_mc holds its valids toward clk_dfi low while either domain is in reset. The scheduler forgets
-       its accepted reads at our clear cycle and may still accept and answer before it, which is weaker than the
+       its accepted reads at the block's clear cycle and may still accept and answer before it, which is weaker than the
        interface requirement that its readies and ``sch_rd_valid`` are low while ``rst_dfi_n`` is low
 
 Deadlock is checked with a cooperative environment. At any clk_dfi edge the host and the resets may stop for good,
@@ -249,7 +249,7 @@ Valids up during the clear, pipeline model:
 Reissue before the data has drained, pipeline model:
 
 #. Read R of A takes id 0, and its half-0 command is accepted at the edge at which rst_dfi_n is asserted.
-#. The scheduler answers at the next clk_dfi edge, before our clear cycle, and the data enters the read data port
+#. The scheduler answers at the next clk_dfi edge, before the block's clear cycle, and the data enters the read data port
    register.
 #. On the next clk_mc edge the entry is set to issue half 0 again while the data moves into the decode stage.
 #. The decode stage delivers the data to an entry that is not waiting for it.

@@ -4,7 +4,7 @@ Scan
 Every register of ``lpc`` is a scan flop on one of 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Synthesis maps the
 registers to DFFHQN cells. The layout flow swaps them for SDFH scan flops after the floorplan
 (``flow/scan_swap.tcl``) and stitches the chains by location after the first global placement
-(``flow/scan_stitch.tcl``). Both are database scripts of our own, because the layout tools' scan insertion adds no
+(``flow/scan_stitch.tcl``). Both are the project's own database scripts, because the layout tools' scan insertion adds no
 lockup latches and does not handle ASAP7's scan flops. The SRAM macros are on no chain.
 
 Ports
@@ -207,8 +207,8 @@ It exits 1 on any miss and 2 on an input that it cannot read or that lacks a sec
 Results
 -------
 
-We ran the synthesis script, the floorplan and the placement stage on the RTL as it stood before the read sequencer
-was written. Its body was stood in by its ports, its two register files and about 1,600 registers, so the counts will
+The synthesis script, the floorplan and the placement stage were run on the RTL as it stood before the read
+sequencer was written. Its body was stood in by its ports, its two register files and about 1,600 registers, so the counts will
 move when the unit lands.
 
 .. list-table::
@@ -240,7 +240,7 @@ The floorplan check failed on two items that belong to the floorplan and placeme
 - Utilization of the L read 57.8%, over the 56% bound, before the tree and hold repair.
 - No flow script sets the signal routing layers, so nothing yet holds signals to M7.
 
-For the shift timing we built a trial clock tree on the placed database, outside the flow, and timed it in ``shift``
+For the shift timing a trial clock tree was built on the placed database, outside the flow, and timed in ``shift``
 before any hold repair. Both lockups met hold (34.5 ps at the worse one) and setup (4.87 ns). Of 20,136 SI pins fed
 by a flop, 281 missed hold, by up to 22.5 ps, with a median slack of 43 ps. The SI pins fed by ``scan_in`` missed by up
 to 82 ps. These are the paths that hold repair in ``shift`` must mend.

@@ -67,7 +67,7 @@ define run_steps
 endef
 
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
-  $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback
+  $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
 signoff: route
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -27,7 +27,7 @@ PLACE_DB := $(FLOW_DIR)/place.odb
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
   NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC)
 
-.PHONY: synth floorplan place picture density ir
+.PHONY: synth floorplan place picture layout-picture density ir
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
@@ -79,6 +79,11 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha
 $(FLOW_REPORTS)/place.png: $(PLACE_DB) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(abspath $@) \
 	  $(PICTURE) flow/picture.tcl > $(FLOW_REPORTS)/picture.log 2>&1 || { tail -n 20 $(FLOW_REPORTS)/picture.log; exit 1; }
+
+# The README's picture of the final layout.
+layout-picture: $(FINAL_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_REPORTS)/layout_picture.log 2>&1 || { tail -n 20 $(FLOW_REPORTS)/layout_picture.log; exit 1; }
 
 $(FLOW_REPORTS)/density.txt: $(PLACE_DB) flow/density.py
 	python3 flow/density.py --def $(FLOW_DIR)/place.def $(addprefix --lef ,$(LEF_FILES)) \

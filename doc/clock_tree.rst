@@ -51,7 +51,7 @@ ECO stages. In r03 there were about 12,100, whose chains ended at about 7,900 pi
 Insertion and skew
 ------------------
 
-The figures come from the routed and filled database of run r05, with the parasitics of its sign-off run and no OCV
+The figures come from the routed and filled database of run r09, with the parasitics of its sign-off run and no OCV
 derate, one corner a session (``doc/reports/clock_SS.txt`` and ``clock_FF.txt``). Latency counts from the clk_mc
 port. Clock gates are not counted as sinks, and the macro clock pins count in clk_mc.
 
@@ -65,41 +65,42 @@ port. Clock gates are not counted as sinks, and the macro clock pins count in cl
      - FF earliest / mean / latest (ps)
      - FF skew (ps)
    * - clk_mc
-     - 17,519
-     - 249.4 / 265.4 / 284.2
-     - 34.8
-     - 159.6 / 173.5 / 192.9
-     - 33.4
+     - 17,518
+     - 249.8 / 268.7 / 290.1
+     - 40.3
+     - 161.1 / 171.5 / 186.5
+     - 25.4
    * - clk_dfi
-     - 1,775
-     - 246.0 / 260.1 / 268.1
-     - 22.1
-     - 158.9 / 170.8 / 179.0
-     - 20.0
+     - 1,776
+     - 242.2 / 264.4 / 270.3
+     - 28.1
+     - 154.0 / 171.4 / 177.3
+     - 23.3
    * - clk_cfg
      - 424
-     - 257.3 / 259.2 / 260.7
-     - 3.4
-     - 166.4 / 168.5 / 169.9
-     - 3.5
+     - 260.7 / 263.1 / 264.8
+     - 4.1
+     - 166.9 / 169.4 / 171.3
+     - 4.4
    * - clk_mc and clk_dfi
      - 19,294
-     - 246.0 / 264.9 / 284.2
-     - 38.2
-     - 158.9 / 173.2 / 192.9
-     - 34.0
-   * - Macro clock pins
+     - 242.2 / 268.3 / 290.1
+     - 47.9
+     - 154.0 / 171.5 / 186.5
+     - 32.5
+   * - Macro clock pins (estimate)
      - 18
-     - 258.5 / - / 284.2
-     - 25.7
-     - 168.3 / - / 192.9
-     - 24.6
+     - 253.8 / - / 280.7
+     - 26.9
+     - 165.0 / - / 185.4
+     - 20.4
 
 Every clock lies within the specification's insertion limits (350 ps for clk_mc, 420 ps for the divided clocks) and
-its 80 ps skew window, and so do clk_mc and clk_dfi together. The common mean is about 265 ps at SS, below the 340 ps
+its 80 ps skew window, and so do clk_mc and clk_dfi together. The common mean is about 268 ps at SS, below the 340 ps
 of the specification's insertion budget (Clocks, Insertion budget), whose segments still describe divider registers
 behind bypass muxes at the inner corner. With the divided clocks taken from gates on the root, no trunk to the inner
-corner is needed, and clk_dfi sits 5 ps ahead of the clk_mc mean with no balancing of its own.
+corner is needed, and clk_dfi sits 4 ps ahead of the clk_mc mean with no balancing of its own. The tree built to the
+clock-path slew limit (run r08 onward) has about 5 ps more skew in clk_mc than the tree of r05 (34.8 ps).
 
 Clock slew
 ----------
@@ -158,9 +159,10 @@ register or macro clock pin is not reached from a clock port, where the timer co
 or where a net of the tree has no parasitics. With ``DEF`` set in place of ``ODB`` it reads the DEF, so that it also
 runs in OpenROAD.
 
-The figures below come from the routed database of run r05 and its SPEF, read with the limit of 74 ps. Each corner and
-mode checked 22,173 pins: the clk_mc or clk_scan port, 2,056 pins of 1,028 clock buffers, 396 pins of 198 clock gates,
-2 pins of the root mux, 19,700 register clock pins and 18 macro clock pins.
+The figures below come from the routed database of run r09 and its SPEF, read with the limit of 74 ps
+(``doc/reports/clock_slew.txt``). Each corner and mode checked 21,893 pins: the clk_mc or clk_scan port, 1,776 pins
+of clock buffers, 396 pins of 198 clock gates, 2 pins of the root mux, 19,700 register clock pins and 18 macro clock
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -170,25 +172,25 @@ mode checked 22,173 pins: the clk_mc or clk_scan port, 2,056 pins of 1,028 clock
      - Pin
      - Limit (ps)
    * - SS, func
-     - 71.9
-     - ``clkbuf_leaf_6_u_reassembly__1552_/A``
+     - 69.2
+     - ``clkbuf_leaf_1_u_staging__02842_/A``
      - 74
    * - SS, shift
-     - 71.9
-     - ``clkbuf_leaf_6_u_reassembly__1552_/A``
+     - 69.2
+     - ``clkbuf_leaf_1_u_staging__02842_/A``
      - 74
    * - FF, func
-     - 57.9
-     - ``clkbuf_4_0__f__09623_/A``
+     - 58.6
+     - ``clkbuf_4_0_0__09623_/A``
      - 74
    * - FF, shift
-     - 57.9
-     - ``clkbuf_4_0__f__09623_/A``
+     - 58.6
+     - ``clkbuf_4_0_0__09623_/A``
      - 74
 
-The margin at SS is 2.1 ps. The four worst pins (70.4 to 71.9 ps) are the inputs of the leaf buffers that
-``u_reassembly.u_high_gate`` drives 45 um away from its other six, on one gated net of 99 um. Register clock pins
-reach 51.8 ps at SS, and macro clock pins 25.5 ps (an estimate, since it rests on the macros' typical views).
+The margin at SS is 4.8 ps. The ten worst pins at SS (63.0 to 69.2 ps) are all inputs and outputs of clock buffers,
+on the gated branches of the staging buffer and the compressed write buffer, and at one buffer input of the ungated
+tree. Sign-off's own reading at TT gives 44.7 ps at register clock pins against its 60 ps.
 
 The check is seen to fail on ``tests/cases/clock_slew_tight.sdc``, which reads the functional constraints and then
 sets 40 ps:
@@ -197,7 +199,7 @@ sets 40 ps:
 
    make clock-slew CLOCK_SLEW_MODES=func CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc REPORT_DIR=build/checks/tight
 
-On r05 it ended with 884 of 22,173 pins over the limit at SS, the worst listed first. A copy of the r05 database with
+On r05, before the tree was built to the limit, it ended with 884 of 22,173 pins over the limit at SS, the worst listed first. A copy of the r05 database with
 ``clkbuf_3_0__f__09623_`` swapped from BUFx16f to BUFx2 also failed, with that buffer's output and its six loads at
 227 to 233 ps. The constraints without a clock-path limit fail the check too.
 

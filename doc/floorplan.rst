@@ -198,13 +198,13 @@ pad footprint, a 16 x 16 um square on the M9 straps of its net, which covers two
 feeds 2,500 um2 of its supply, about 7 mA at the write path's density. A pad that would reach past the die or into
 the notch, where the straps stop, is left out.
 
-The grid is judged by the sign-off drop analysis with these sources, against 3% a rail. Run r05 read 1.16% on VDD at
-the inner-corner regfile and 1.83% on VSS at a clock buffer by the north edge. ``make ir`` gives a first estimate on
-the placed design with the same sources, 4 mW on each 64x256 macro and 1 mW on each 64x64 macro. It read
-0.8% on VDD and 1.7% on VSS, worst at the staging banks by the west edge, where the VSS bumps lie furthest away. The
-logic in that estimate has the timer's default activity, 7 mW against the 30 mW of the plan, and no clock tree, so
-the figure is low. The macro power is the specification's assumption, since the SRAM views give leakage only. The
-figures above were read on the grid of r03 and earlier, and ``make ir`` has not been run on the present one.
+The grid is judged by the sign-off drop analysis with these sources, against 3% a rail. On the final layout (run
+r09) it read 1.24% on VDD at a read-sequencer register file and 1.59% on VSS at a
+reassembly bank by the south edge. ``make ir`` gives the flow's own estimate on the same final grid and sources, with the
+routed parasitics at SS, the timer's default activity and 4 mW on each 64x256 macro and 1 mW on each 64x64 macro. It
+read 0.67% on VDD and 1.04% on VSS (85.7 mW). Both leave out the pads that would reach into the notch. Sign-off's power
+under the workload is higher, since it adds the macros' own library power to that assumption. The macro power is an
+estimate in both, since the SRAM views give leakage only.
 
 Placement
 ---------

@@ -6,9 +6,8 @@ scheduler. ``lpc`` is one flat ASAP7 layout in the shape of an L, timed at SS an
 below. These notes give what the chip must provide and what it gets, for a chip team that works from the views and
 the interface note (Interface of Tinsnips-LPC) alone.
 
-The figures in these notes come from run r05 (310 um box) unless they name another run. The outline has since moved
-to a 300 um box, so every figure marked r05 is to be replaced with that of the final run, from the reports named
-beside it.
+The figures in these notes come from run r08, the layout in the 300 um box, unless they name run r09.
+Release 1.0 rebuilt that layout from a clean checkout, and its views came out byte for byte equal to r08's.
 
 Views
 -----
@@ -53,14 +52,14 @@ Outline and pins
 
 The bounding box is 300 x 300 um. Its north-east quarter, about 150 x 150 um from the inner corner to the box's
 north-east corner, is the notch for the scheduler. The inner corner lies on the block's site and row grid nearest the
-middle of the box (154.98, 154.98 um in r05's 310 um box). Nothing of the block enters the notch: no cell, wire,
-strap, pin or obstruction.
+middle of the box (150.012, 150.120 um in r08), so the notch measures 149.988 x 149.880 um. Nothing of the block
+enters the notch: no cell, wire, strap, pin or obstruction.
 
 Pins are on M4 and M6 on the vertical edges and on M5 and M7 on the horizontal edges, alternating within each group.
 Pins of the notch edges stand 0.128 um inside the L, the others on the box edge. Each pin is 0.192 um deep. The spans
 below run south to north or west to east, in um from the box origin.
 
-.. list-table:: Pins of r05 (310 um box), from ``build/views/lpc.lef``
+.. list-table:: Pins of r08, from ``lpc.lef``
    :header-rows: 1
 
    * - Edge
@@ -72,62 +71,62 @@ below run south to north or west to east, in um from the box origin.
      - Read return (``host_rdata*``)
      - 266
      - 133 M4, 133 M6
-     - 6.40 to 132.75
+     - 6.40 to 127.89
    * - West
      - Requests (``host_req_*``)
      - 42
      - 21 M4, 21 M6
-     - 135.23 to 156.69
+     - 130.38 to 151.89
    * - West
      - Write flits (``host_wdata*``)
      - 258
      - 129 M4, 129 M6
-     - 159.08 to 211.15
+     - 154.19 to 201.17
    * - Notch west
      - Write control (``sch_wr_valid``, ``sch_wr_ready``, ``sch_wr_addr``, ``sch_wr_flag``)
      - 42
      - 21 M4, 21 M6
-     - 157.64 to 210.58
+     - 152.70 to 200.66
    * - Notch west
      - ``sch_wr_data[511:256]``
      - 256
      - 128 M4, 128 M6
-     - 211.36 to 260.88
+     - 201.32 to 250.90
    * - Notch west
      - ``sch_wr_data[255:0]``
      - 256
      - 128 M4, 128 M6
-     - 261.08 to 305.74
+     - 251.10 to 295.70
    * - Notch south
      - Read commands (``sch_rd_cmd_*``)
      - 40
      - 20 M5, 20 M7
-     - 157.12 to 168.85
+     - 152.17 to 163.86
    * - Notch south
      - ``sch_dfi_phase``, ``sch_rd_valid``, ``sch_rd_id``, ``sch_rd_flag``
      - 16
      - 8 M5, 8 M7
-     - 169.21 to 176.72
+     - 164.27 to 171.79
    * - Notch south
      - ``sch_rd_data``
      - 512
      - 256 M5, 256 M7
-     - 177.08 to 305.81
+     - 172.14 to 295.82
    * - South
      - Register port and ``reg_cfg_phase``
      - 84
      - 42 M5, 42 M7
-     - 112.76 to 150.74
+     - 112.76 to 145.81
    * - South
      - ``clk_mc``, ``clk_scan``, ``div_sync``, resets
      - 6
      - 3 M5, 3 M7
-     - 152.46 to 157.46
+     - 147.52 to 152.53
    * - South
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - 17 M5, 17 M7
-     - 159.85 to 216.59
+     - 154.81 to 206.67
 
 The abstract closes M1 to M8 over the whole L, except for a pocket at each pin that is open to its edge and two track
 pitches wider than the pin on every side, so that a chip wire can reach the pin at the wide-metal spacing of the
@@ -156,9 +155,9 @@ launches every register request on a clk_cfg edge of the block, which it can che
 
 The insertion below counts from the ``clk_mc`` pin to the registers, with the BUFx4 driver of the port budgets at the
 pin and no derate. Macro clock pins count in clk_mc. The Liberty views carry the same tree as their clock tree path
-arcs, from a pin slew of 0 with the 5% derate (230 to 281 ps at SS, 150 to 189 ps at FF, r05).
+arcs, from a pin slew of 0 with the 5% derate (230.1 to 287.5 ps at SS, 146.5 to 183.1 ps at FF, r08).
 
-.. list-table:: Insertion from the clock reports of r05 (``doc/reports/clock_SS.txt``, ``clock_FF.txt``)
+.. list-table:: Insertion from the clock reports of r09 (``clock_SS.txt``, ``clock_FF.txt``)
    :header-rows: 1
 
    * - Clock
@@ -166,23 +165,26 @@ arcs, from a pin slew of 0 with the 5% derate (230 to 281 ps at SS, 150 to 189 p
      - SS earliest / mean / latest (ps)
      - FF earliest / mean / latest (ps)
    * - clk_mc
-     - 17,519
-     - 249.4 / 265.4 / 284.2
-     - 159.6 / 173.5 / 192.9
+     - 17,518
+     - 249.8 / 268.7 / 290.1
+     - 161.1 / 171.5 / 186.5
    * - clk_dfi
-     - 1,775
-     - 246.0 / 260.1 / 268.1
-     - 158.9 / 170.8 / 179.0
+     - 1,776
+     - 242.2 / 264.4 / 270.3
+     - 154.0 / 171.4 / 177.3
    * - clk_cfg
      - 424
-     - 257.3 / 259.2 / 260.7
-     - 166.4 / 168.5 / 169.9
+     - 260.7 / 263.1 / 264.8
+     - 166.9 / 169.4 / 171.3
+
+The 18 macro clock pins arrive at 253.8 to 280.7 ps at SS and 165.0 to 185.4 ps at FF. These arrivals are estimates,
+because the pins' loads come from the macros' typical views. Neither end of the clk_mc range is a macro pin.
 
 The port budgets count from the mean arrival at the block's registers, so the chip clocks each neighbour's port
-registers at that mean. The clock reports read the sign-off's parasitics. Counted as the budgets count it (registers
-only, midway between the derated early and late arrivals), with the flow's parasitics and no driver at the pin, the
-mean reads 255 ps (clk_mc), 248 ps (clk_dfi) and 249 ps (clk_cfg) at SS and 167, 164 and 162 ps at FF, in the flat
-timing of the read-back on r05. The BUFx4 at the pin adds about 2.5 ps to each at SS.
+registers at that mean. The clock reports of ``make signoff`` read the sign-off's own parasitics of the routed layout. Counted as the budgets count it (registers only, midway between the derated early and late arrivals), with the
+flow's parasitics and no driver at the pin, the mean reads 259 ps (clk_mc), 254 ps (clk_dfi) and 252 ps (clk_cfg) at
+SS and 165, 165 and 163 ps at FF, in the flat timing of the read-back on r08. The BUFx4 at the pin adds 2.5 ps to each
+at SS.
 
 Resets
 ------
@@ -219,7 +221,7 @@ are released. In test mode the resets go straight from their ports to the regist
 
 The ``func`` constraints bound each reset's wire from its pin to the first synchronizer stage to one period of its
 domain and check no hold. The Liberty views cannot carry that bound, and give each reset a setup arc against
-``clk_mc`` to its first stage instead (-41 to -81 ps at SS in r05). The chip times its reset tree by its own rule and
+``clk_mc`` to its first stage instead (-46 to -106 ps at SS in r08). The chip times its reset tree by its own rule and
 can set a false path to these pins.
 
 Port budgets
@@ -288,14 +290,14 @@ Read-back
 ``make views-readback`` reads the built views as an integrator would, each part in a fresh session with only the
 kit's technology LEF, cell LEFs and Liberty files beside them, and fails on an error, an unexpected warning, a missing
 object or a difference over its tolerance. The flat timing that it compares with comes from sessions of their own on
-the routed database and its SPEF. We ran it on the views made from r05's routed database:
+the routed database and its SPEF. On the views of r08's layout it gave the results below, and the same figures again in r09:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - What is read and checked
-     - Result on r05
+     - Result on r08 and r09
    * - LEF check
      - ``scripts/check_lef.py``: box and notch from OVERLAP, nothing in the notch or outside the box, every port of
        ``lpc.v`` once, every pin on its edge within 0.5 um, supply pins, obstructions over the L
@@ -308,26 +310,28 @@ the routed database and its SPEF. We ran it on the views made from r05's routed 
      - A wrapper that registers one input and one output of each interface with the recipe above, then every other
        port against clk_mc with no external delay, compared with flat timing of the routed database and its SPEF at
        the same corner and under the same conditions
-     - Registered paths met (least hold 26 ps, ``reg_ack`` at FF). 3,468 figures compared at each corner, largest
-       difference 0.35 ps at SS (latest clock-to-output of ``sch_wr_data[250]``) and 0.32 ps at FF
+     - Registered paths met (least hold 24 ps, ``reg_ack`` at FF). 3,468 figures compared at each corner, largest
+       difference 0.38 ps at SS (latest clock-to-output of ``sch_wr_flag[0]``) and 0.32 ps at FF (latest
+       clock-to-output of ``host_rdata[254]``)
    * - Constraints
      - ``lpc.sdc`` and ``lpc_shift.sdc`` on ``lpc.v`` with ``lpc.spef`` at SS, then ``check_setup``
      - No unmatched object. The only unconstrained endpoints are the 29 inputs that nothing reads
 
 The tolerance is 1 ps. Setup and hold constraints at inputs land on table points (the read-back drives the pins with
-a slew of 0), so they agree to 0.18 ps. Clock-to-output times are interpolated on the load axis between its points at
-0.07 and 5.76 fF, where the budget's 4 fF falls, and agree to 0.35 ps. One picosecond is about three times that, and
-still below the smallest error that the read-back is there to catch: the BUFx4 of the budgets counted at the clock pin
-would move every arc by about 2.5 ps at SS, and a view of the wrong corner moves them by up to 191 ps, which the
-read-back showed when it was given the FF view as the SS one.
+a slew of 0), so they agree to 0.24 ps. Clock-to-output times are interpolated on the load axis, where the budget's
+4 fF falls between the point at 2.88 fF and one at 11.52 or 23.04 fF in most tables, and agree to 0.38 ps. One
+picosecond is more than twice that, and still below the smallest error that the read-back is there to catch: the BUFx4
+of the budgets counted at the clock pin would move every arc by 2.5 ps at SS, and the flat timing at SS differs from
+the FF view by up to 198 ps (latest clock-to-output of ``host_rdata[254]``), so a view of the wrong corner would
+fail by far.
 The resets and ``scan_out`` are not compared, because their flat figures follow the exceptions that the views cannot
 carry.
 
 The case in ``tests/cases/lef_bad`` is a small abstract with its own port list. It has a pin moved into the notch, an
 obstruction reaching into the notch and one outside the box, a missing, a doubled and an unknown pin, a pin on the
 wrong edge, no VSS and no M7 obstruction. The LEF check fails six of its seven checks on it (all but the outline).
-The test floorplan and both Liberty steps, which read the same abstract, fail too, so the read-back ends with 4 of its
-8 steps failed:
+The test floorplan and both Liberty steps, which read the same abstract, fail too, so the read-back of r08's views
+ends with 4 of its 8 steps failed:
 
 .. code-block:: sh
 
@@ -347,7 +351,7 @@ the structure. For the tester:
 - SDFH has only an inverting output, so ``scan_out[k]`` repeats ``scan_in[k]`` after L(k) clocks, inverted when L(k)
   is odd.
 
-.. list-table:: Chains of r05 (``build/flow/scan_chains.txt``)
+.. list-table:: Chains of r08 (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -364,7 +368,7 @@ the structure. For the tester:
      - none
    * - 14
      - 1,231 (odd, inverted)
-     - 264 clk_mc, then 967 clk_dfi
+     - 967 clk_dfi, then 264 clk_mc
      - ``scan_lockup_14_0``
    * - 15
      - 1,231 (odd, inverted)
@@ -377,43 +381,56 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 2.0 um wide, VDD and VSS alternating every 4 um so that each net repeats
-every 8 um (38 of each in r05). The straps of the north-west arm run the full height and those of the south-east arm stop below the notch.
+every 8 um (37 of each in r08). The straps west of x = 146 um run the full height of the L. The others stop below the
+notch, and so does the VSS strap at x = 147.05 to 149.05 um, just west of the inner corner.
 M8 carries straps of the same size across them, which the abstract closes as an obstruction.
 
 The chip's bumps land on these straps: each supply on a 50 um square grid, the VDD and VSS grids offset by 25 um in x
 and in y, each bump a 16 x 16 um pad over two straps of its net, and no pad past the box or into the notch. The
-floorplan note (Floorplan, Bump assumption) derives this grid, and the drop below was judged with these bumps as the
-only sources.
+floorplan note (Floorplan, Bump assumption) derives this grid, and the sign-off judges the drop with these bumps as
+the only sources.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - r05
-     - Source
+     - Value
+     - Run and source
    * - Power at TT, mode ``func``, workload of the testbench
-     - 142.7 mW, 114.8 mW of it in the macros (estimate)
-     - Sign-off ``power``
+     - 142.4 mW, 114.8 mW of it in the macros (estimate)
+     - r09, sign-off ``power``
    * - Static drop, VDD and VSS
-     - 1.16% (8.1 mV) and 1.83% (12.8 mV) against the specification's 3% (estimate)
-     - Sign-off ``ir``
+     - 1.24% (8.7 mV) and 1.59% (11.1 mV) against the specification's 3%
+       (estimate)
+     - r09, sign-off ``ir``
+   * - Drop estimate of the flow, VDD and VSS
+     - 0.67% (4.2 mV) and 1.04% (6.5 mV), from 85.7 mW at SS with the timer's default activity, 58 mW of it in the
+       macros (estimate)
+     - r09, ``make ir``
+
+Both analyses leave out the pads that would reach into the notch. The flow's estimate is lower because it takes
+the timer's default activity and the specification's macro power alone.
 
 The drop of the chip's own grid to the bumps adds to the block's.
 
 Known limits
 ------------
 
-- The SRAM and register file macros have a typical view only, which serves both corners. The constraints derate
-  their delays and checks by 10% in place of the missing corners. Every figure that rests on them is an estimate: the
-  block's hold margin at FF (6.2 ps in r05, at an SRAM data input), the slack of any path through a macro, the
-  macros' power, which is the specification's assumption of 4 mW for a 64x256 SRAM and 1 mW for a register file, and
-  the drop that follows from it. The worst setup path of r05 (+68 ps at SS) and the views' minimum period (850.5 ps
-  at SS) run between flops.
-- The port figures do not rest on the macro views. In the flat timing of r05 no timed path runs from a port to a
+- The SRAM and register file macros have a typical view only, which serves both corners. The constraints derate the
+  macros by 0.90 and 1.10 on delay and by 1.10 on their setup and hold checks in place of the missing corners. Every
+  figure that rests on these views is an estimate: the slack of any path that starts or ends at a macro pin, the
+  macro clock arrivals, the macros' power and the drop that follows from it. The sign-off power adds the
+  specification's assumption (4 mW for a 64x256 SRAM, 1 mW for a register file) to each macro's own library power
+  under the workload, and the flow's drop estimate takes the assumption alone.
+- In the final timing of r08, from which the views are made, the worst setup path (+37.6 ps at SS) runs between
+  flops, as does the views' minimum period (871.4 ps at SS). The least hold slack at FF (+7.5 ps) ends at a data input
+  of a staging SRAM, so it is an estimate. The path-group table of r08, on its own extraction, reads +34.8 ps setup at
+  SS and +8.4 ps hold at FF, both between flops. Sign-off in r09 reads +48.7 ps for setup at SS, at a register-file
+  input, and +7.3 ps for hold at FF, at an SRAM data input, both estimates.
+- The port figures do not rest on the macro views. In the flat timing of r08 no timed path runs from a port to a
   macro pin or from a macro to a port.
 - The constraints' budget reference pins are chosen at SS. At FF the flat timing from ``lpc.sdc`` counts from the same
-  registers, whose arrival lies within 4 ps of the FF mean (r05).
+  registers, whose arrival lies within 4.8 ps of the FF mean (r08).
 - The abstract's OVERLAP rectangles are dropped by a reader whose technology lacks that layer, as the kit's does (see
   Outline and pins).
 - The netlist has no fillers and taps. A chip-level LVS takes them from the GDS.
-- Every figure marked r05 comes from the 310 um layout and is replaced by that of the final 300 um run.

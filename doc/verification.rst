@@ -282,7 +282,7 @@ other eight runs start from zeros on the RTL.
 
 At gate level the sign-off gatesim check runs every run on the synthesized and the final netlist from three random
 starts and from all ones, and its start options come after the plusargs, so they replace those of the reset runs.
-It last ran in sign-off run r05 (24 of 24 passed), on the bench before the order check and the random-start runs.
+In sign-off run r09 all 24 passed, each from three random starts and from all ones, on this bench.
 
 Coverage and mutants come from the sign-off command over all twelve runs (``signoff run --only
 design,bench,coverage,mutants`` on this tree).

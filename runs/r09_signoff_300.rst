@@ -61,3 +61,11 @@ workload. The logic draws 27.6 mW.
 
 Gate-level simulation ran all 12 bench runs on the synthesized and the final netlist from three random starts and
 from all ones (24 of 24). DRC ran on 180 of the die's 900 windows, the command's own sample.
+
+The router's closing summary counts no violation, and lists ten loops that it does not count. ``check_wiring`` on
+the final database places them on M1 on eight leaf nets of the clk_mc tree, between y = 123 and 138 um
+(``clknet_leaf_17__09623_`` at 182.9, 133.2 and 183.0, 133.0 um, the others at x = 31 to 120 um). Sign-off's routing
+check reads no open, short or rule violation. Three of them were looked at: each lies on the CLK pin of a clock gate
+(``u_cwb.g_entry[40].u_entry_gate.u_icg``, an ICGx5p33DC, and ICGx8DC gates of the host port and the staging address
+slots), next to the net's leaf buffer. The rest were not traced, no fix was
+tried, and they stay listed in the README.

@@ -8,3 +8,4 @@ r06_route_300,9aeece1,signoff-part,300,93815,74.1,0.0,4.1,0,0,14717,56.3,outline
 r07_route_300,ea7b17e,route,300,,65.2,0.0,6.4,0,0,14439,55.9,clock-path limit 74 ps; tree aim 64 ps and 80 um; flow figures; clock slew report failed at 83.6 ps
 r08_route_300,042b078,route,300,93279,34.8,0.0,8.4,0,0,14558,56.1,tree built to the constraints limit; own reports pass; figures from the path-group table
 r09_signoff_300,75d2dc8,signoff,300,93279,48.7,0.0,7.3,0,0,14334.4,56.1,make signoff on a clean checkout; sign-off run apart with --record; SIGNOFF PASS; WNS and hold from the sign-off slack check at macro pins (estimates)
+r10_release_300,37189ba,signoff,300,93279,48.7,0.0,7.3,0,0,14334.4,56.1,release 1.0: make signoff --release on a clean checkout; SIGNOFF PASS with record compared; figures equal to r09

@@ -4,8 +4,9 @@ Tinsnips-LPC specification
 Tinsnips-LPC is the line-pair compression controller of one DDR5 channel of the server CPU's memory controller. It
 stands between the mesh stop and the channel's scheduler, and the die carries twelve of them. It stores a line pair
 (two adjacent 64-byte lines) as a single 64-byte access when the pair compresses, so that a read of such a pair costs
-one DRAM access instead of two. It is built flat in ASAP7 as one level, ``lpc``, at 1.1 GHz, with about 50,000 standard
-cells and 16 SRAM macros.
+one DRAM access instead of two. It is built flat in ASAP7 as one level, ``lpc``, at 1.1 GHz, with 16 SRAM macros. The
+plan's estimate of about 50,000 standard cells came out at 68,098 after synthesis, with ADDRESS_MATCH_DEPTH at 32
+(runs r01 and r02).
 
 What is seen at the ports and registers, including the access format, the ordering outcomes and the resets, is in the
 interface note (Interface of Tinsnips-LPC). This document gives the design behind it.

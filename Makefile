@@ -83,6 +83,30 @@ floorplan-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
+# RELEASE 1.1: COUNTER ECO
+# rtl/ and tb/ stay at release 1.0. The patches in eco/ are applied to a copy of both under build/lpc_eco/src,
+# whose files are rewritten only when their content changes, so that the stages after it follow content.
+ECO_ROOT ?= build/lpc_eco
+ECO_SRC := $(ECO_ROOT)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/lpc_eco.toml
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: eco-src eco-rtl-check eco-bench
+eco-src:
+	rm -rf $(ECO_ROOT)/src.new && mkdir -p $(ECO_ROOT)/src.new $(ECO_SRC)
+	cp -r rtl tb $(ECO_ROOT)/src.new/
+	for p in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_ROOT)/src.new < $$p || exit 1; done
+	cd $(ECO_ROOT)/src.new && find . -type f | while read -r f; do \
+	  cmp -s "$$f" "../src/$$f" || { mkdir -p "../src/$$(dirname "$$f")"; cp -p "$$f" "../src/$$f"; }; done
+	rm -rf $(ECO_ROOT)/src.new
+
+eco-rtl-check: eco-src
+	$(ECO_SIGNOFF) --only lock,design --out $(ECO_ROOT)/signoff-rtl
+
+eco-bench: eco-src
+	$(ECO_SIGNOFF) --only design,bench --out $(ECO_ROOT)/signoff-bench
+
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.

@@ -334,42 +334,50 @@ ignored, and an unmapped address reads 0.
    * - 0x0C
      - ID
      - RO
-     - 0x4C50_01\ *dd*
-     - ``dd`` is ADDRESS_MATCH_DEPTH, 0x20 in this build
+     - 0x4C50_02\ *dd*
+     - ``dd`` is ADDRESS_MATCH_DEPTH, 0x20 in this build. Byte 1 is the revision: 0x02 in release 1.1, 0x01 in
+       release 1.0
    * - 0x10
      - WRITE_PAIRS
-     - RO
+     - RW
      - 0
      - write requests accepted
    * - 0x14
      - READ_PAIRS
-     - RO
+     - RW
      - 0
      - read requests accepted
    * - 0x18
      - FORWARDED_READS
-     - RO
+     - RW
      - 0
      - reads answered from staging
    * - 0x1C
      - SECOND_FETCHES
-     - RO
+     - RW
      - 0
      - half 1 commands accepted by the scheduler
    * - 0x20
      - PLAIN_PAIRS
-     - RO
+     - RW
      - 0
      - pairs sent as two plain halves
    * - 0x24 + 4(k-1)
      - ENCODED_PAIRS_k
-     - RO
+     - RW
      - 0
      - pairs sent with encoding id ``k``, for ``k`` = 1 to 6 (0x24 to 0x38)
 
-Counters are 32 bits and wrap. An event is counted at most three clk_cfg cycles after it happens at its port (a pair is
-counted as sent when it enters the compressed write buffer). Events during rst_cfg_n or in the cycle of a COUNTER_CLEAR
-write may be lost. A pair takes CONTROL and ENCODING_ENABLE as they are when it enters the compressor. A pair that enters
+The eleven counters are 32 bits and saturate. A counter that reaches 0xFFFF_FFFF holds that value until it is written,
+cleared by COUNTER_CLEAR or reset by rst_cfg_n. A write to a counter's address loads all 32 bits of ``reg_wdata`` into
+it, so one counter can be restarted without COUNTER_CLEAR. The events that would have been added in the clk_cfg cycle of
+the write are lost, and the counter holds the written value. An event is counted at most three clk_cfg cycles after it
+happens at its port (a pair is counted as sent when it enters the compressed write buffer). Events during rst_cfg_n or
+in the cycle of a COUNTER_CLEAR write may be lost.
+
+In release 1.0 the counters wrap from 0xFFFF_FFFF to 0, are read-only (a write to them is acknowledged and ignored), and
+``reg_wdata[31:7]`` are not read. At one pair every four clk_mc cycles, WRITE_PAIRS counts 275 million pairs a second
+and wraps every 15.6 s, so a monitor that samples less often cannot tell a wrap from a small count. A pair takes CONTROL and ENCODING_ENABLE as they are when it enters the compressor. A pair that enters
 it three or more clk_cfg cycles after a write's ack uses the new value.
 
 Ordering and collisions

@@ -1,8 +1,22 @@
 # LIMITS (ps)
-set insertion_limit [dict create clk_mc 350 clk_dfi 420 clk_cfg 420]
+# Shift mode has one clock, clk_scan, with no insertion target; its skew is
+# held to the functional domains' limit.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set skew_limit 80
-set clocks {clk_mc clk_dfi clk_cfg}
-set joint_clocks {clk_mc clk_dfi}
+if {$mode eq "func"} {
+    set insertion_limit [dict create clk_mc 350 clk_dfi 420 clk_cfg 420]
+    set clocks {clk_mc clk_dfi clk_cfg}
+    set joint_clocks {clk_mc clk_dfi}
+    set root clk_mc
+} elseif {$mode eq "shift"} {
+    set insertion_limit [dict create clk_scan ""]
+    set clocks {clk_scan}
+    set joint_clocks {}
+    set root clk_scan
+} else {
+    puts stderr "clock_report: MODE must be func or shift, not $mode"
+    exit 2
+}
 set macro_clock_pins {fakeram7_64x256 {clk} fakeregfile_64x64 {rclk wclk}}
 
 proc fail {message} {
@@ -151,7 +165,7 @@ proc summary {entries} {
 
 set failures 0
 set lines {}
-lappend lines "Clock tree at $corner (ps, from the clk_mc port)"
+lappend lines "Clock tree at $corner in $mode mode (ps, from the $root port)"
 lappend lines [format "%-16s %7s %8s %8s %8s %7s %9s %7s %s" group sinks earliest mean latest skew insertion skew verdict]
 lappend lines [format "%-16s %7s %8s %8s %8s %7s %9s %7s" "" "" "" "" "" "" limit limit]
 
@@ -182,11 +196,13 @@ proc add_row {group entries insertion_max} {
 foreach clock $clocks {
     add_row $clock [dict get $arrivals $clock] [dict get $insertion_limit $clock]
 }
-set joint {}
-foreach clock $joint_clocks {
-    lappend joint {*}[dict get $arrivals $clock]
+if {[llength $joint_clocks] > 0} {
+    set joint {}
+    foreach clock $joint_clocks {
+        lappend joint {*}[dict get $arrivals $clock]
+    }
+    add_row [join $joint_clocks +] $joint ""
 }
-add_row [join $joint_clocks +] $joint ""
 
 set macro_lines {}
 foreach clock $clocks {
@@ -200,9 +216,9 @@ lappend lines "Macro clock pins (estimates: their loads come from the macros' ty
 lappend lines {*}[lsort $macro_lines]
 
 if {$failures == 0} {
-    lappend lines "PASS clock_report $corner"
+    lappend lines "PASS clock_report $corner $mode"
 } else {
-    lappend lines "FAIL clock_report $corner: $failures limits over"
+    lappend lines "FAIL clock_report $corner $mode: $failures limits over"
 }
 
 set report [open $::env(REPORT) w]

@@ -101,6 +101,14 @@ $(REPORT_DIR)/clock_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(FUNC_SDC)
 	  if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_$*.log; fi; \
 	  test $$status -eq 0 && mv -f $@.new $@
 
+# Shift mode: clk_scan's insertion and skew, from the shift constraints.
+$(REPORT_DIR)/clock_shift_%.txt: $(FINAL_DEF) scripts/clock_report.tcl constraints/lpc_shift.sdc
+	mkdir -p $(@D)
+	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=constraints/lpc_shift.sdc MODE=shift \
+	  CORNER=$* REPORT=$@.new $(CHECK_LAYOUT) scripts/clock_report.tcl > $(REPORT_DIR)/clock_shift_$*.log 2>&1; \
+	  status=$$?; if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_shift_$*.log; fi; \
+	  test $$status -eq 0 && mv -f $@.new $@
+
 # CLOCK SLEW OF THE ROUTED DESIGN
 # Each corner and mode gets a session of its own, because with two modes read into one session the queries of
 # either mode saw the clocks of the second. The check is seen to fail with the tight limit of

@@ -238,3 +238,122 @@ the placement at the 300 um outline (run r07), before the clock tree.
 
 The placer pulls most of the staging directory into the south-west quadrant, toward the read sequencer that looks
 it up, and the densest 5 um bin is 69% full.
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells for later metal-only changes. They stand in clusters on a regular grid over the rows of
+the L, and ``flow/spares.tcl`` places them in free sites of the ECO database without moving any cell (see below).
+
+Each cluster holds the gates that small logic fixes use most, with their inputs tied low and their outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - Polarity fixes, and the select inverter of a mux
+   * - ``NAND2x1``
+     - 2
+     - Gating terms
+   * - ``NOR2x1``
+     - 1
+     - Gating terms
+   * - ``BUFx2``
+     - 1
+     - Driving a longer reach, or a few picoseconds of hold delay
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - And-or terms of an enable or a clear
+   * - ``AO22x1``
+     - 1
+     - With an inverter on one pair, a 2:1 mux, which the library lacks
+   * - ``SDFHx1``
+     - 2
+     - A missed state bit or pipeline stage, or a two-flop synchronizer
+   * - ``TIELOx1``
+     - 1
+     - Holds every input of the cluster low
+
+All cells are LVT, as the rest of the block, and none is an ``xp`` or ``x1p`` size, which the flow keeps out. The 12
+cells of a cluster take 1.56 um2, and the two flops are nearly half of that.
+
+The tie cell of each cluster drives one net (``spare_<column>_<row>_lo``) that reaches all 27 inputs of the cluster,
+the flops' clock, data and scan pins included. With every input low the gate outputs are static and the flops see
+no clock edge. A fix cuts the pins that it uses off that net. Instances are named ``spare_<column>_<row>_<cell>``
+after their grid point, for example ``spare_6_8_flop_0`` and ``spare_6_8_tie``.
+
+Spacing
+~~~~~~~
+
+A metal-only fix joins a spare to an existing net and drives a load from it, so each fix adds two new wires whose
+length is about the distance d to the nearest cluster. An x1 gate at the slow corner drives about 5 kohm (``INVx1``
+gives 5.1 ps a fF), and the flow's wire estimate is 32 ohm and 0.173 fF a um. Each wire then adds about 0.87 d ps
+for the driver and 0.0028 d\ :sup:`2` ps for the wire's own resistance, so the driver's load dominates up to 300 um
+and short wires matter more than the layer. We aim at d of 20 um or less, where the two wires of a one-gate fix add
+about 37 ps at SS. That is 4% of the clk_mc period, and release 1.0's worst setup slack at SS is 37.6 ps, so a fix on
+one of the few critical clk_mc paths needs more than a nearby spare in any case.
+
+Routes are Manhattan, so the distance is measured in L1. Clusters are put on alternate points of a square grid (a
+checkerboard, two steps between clusters of one grid row). Each cluster then serves a diamond of L1 radius one step,
+and the diamonds tile the plane, so that in open rows no point is farther than one step from a cluster. A plain
+square grid with the same number of clusters would reach 1.41 steps. The outer grid lines lie on the core edges, so
+the nominal 20 um step becomes 296 um divided into 15, which is 19.7 um.
+
+A grid point that falls on a macro, its halo or the notch is moved to the nearest point of the rows if that lies
+within three quarters of a step, which keeps clusters in the channels between macros and along the notch edges. It
+is dropped if no row lies that close, or if another cluster already lies within half a step.
+
+Placing the spares
+~~~~~~~~~~~~~~~~~~
+
+Every existing cell is locked, the spares start at their grid point, and detailed placement moves them into the
+nearest free sites. The script then restores each cell's status and compares the location, orientation and status
+of every existing cell with what it recorded before. It stops on any difference, on a spare more than 10 um (L1) from
+its grid point, and on a spare supply pin that is not on VDD or VSS. The spares stay locked, as the taps are.
+
+The spare gates, the tie cells and the tie nets are set dont_touch, so that repair neither sizes nor removes them and
+does not split the tie nets. The flops are set dont_touch too. A dont_touch flop would stop the clock tree builder,
+but no tree is built after this step, and a flop with no load could otherwise be swept. The spare flops are in no
+scan chain, and a fix that uses one must also stitch it or list it as a non-scan flop.
+
+Prototype figures
+~~~~~~~~~~~~~~~~~
+
+These figures come from a prototype on release 1.0's routed database, with the fillers removed and the spares added
+before the counter ECO's own cells. The ECO run gives its own figures in its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Grid
+     - 19.73 x 19.71 um step, 16 x 16 lines
+   * - Clusters
+     - 85 (26 moved onto the rows, 43 grid points dropped)
+   * - Spare cells
+     - 1,020, of which 85 are tie cells, 132.6 um2
+   * - Share of the L's core area
+     - 0.20%
+   * - Farthest spare from its grid point
+     - 8.3 um (a flop in the dense area west of the inner corner)
+   * - Farthest row point from a cluster
+     - 24.6 um, at (164.1, 149.2) um under the notch south edge
+   * - Farthest row point from a cell of each kind
+     - 23.6 um (inverter) to 26.0 um (``OAI21x1``), bounds taken at the nearest cluster
+   * - Cells moved
+     - None
+   * - Time of the step
+     - 0.9 s, of which 0.6 s is detailed placement
+
+The farthest point lies where the rows below the notch meet the read sequencer's register files, and no grid point
+lands within reach of it. Elsewhere the figure stays near one step. At 26 um a one-gate fix adds about 49 ps. The distances
+are sampled on every fourth row at 1 um, so they are good to about 1 um.
+
+.. image:: spares.png
+   :width: 600
+   :alt: The L with the spare clusters marked

@@ -94,9 +94,11 @@ proc add_cell {name master connections} {
     return $inst
 }
 
+# A net takes its driver's name with _y, since Verilog keeps instances and
+# nets in one name space.
 proc gate {name master connections} {
     set inst [add_cell $name $master $connections]
-    set out [odb::dbNet_create $::block eco_$name]
+    set out [odb::dbNet_create $::block eco_${name}_y]
     [$inst findITerm Y] connect $out
     touch $out
     return $out
@@ -534,10 +536,7 @@ for {set bit 7} {$bit < 32} {incr bit} {
 legalize_new_cells
 
 # SPARE CELLS
-set insts_before_spares [llength [$block getInsts]]
-if {[file exists $flow_dir/spares.tcl]} {
-    source $flow_dir/spares.tcl
-}
+source $flow_dir/spares.tcl
 
 # REPAIR OF THE NEW CELLS
 # Every cell and net of release 1.0 is kept from the repair, so that only new
@@ -638,7 +637,11 @@ foreach scene $scenes {
     puts $summary [format "%s_hold_tns_ps %.1f" $scene [sta::total_negative_slack -min -scene $scene]]
 }
 puts $summary "cells_added [llength $all_new]"
-puts $summary "spare_cells [expr {[llength [$block getInsts]] - $insts_before_spares - 0}]"
+set spare_count 0
+foreach inst $all_new {
+    if {[string match spare_* [$inst getName]]} { incr spare_count }
+}
+puts $summary "spare_cells $spare_count"
 puts $summary "nets_rerouted $rerouted"
 close $summary
 report_design_area >> $reports/final.txt

@@ -9,12 +9,12 @@ ECO_FLOW := $(ECO_ROOT)/flow
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_VIEWS := $(ECO_ROOT)/views
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_SCRIPTS := flow/eco_counters.tcl flow/eco_clock_loops.tcl $(wildcard flow/spares.tcl) scripts/eco_overlaps.py
+ECO_SCRIPTS := flow/eco_counters.tcl flow/eco_clock_loops.tcl flow/spares.tcl scripts/eco_overlaps.py
 ECO_START = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.txt
 ECO_FINAL := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.spef $(ECO_FLOW)/scan_chains.txt
 ECO_OLD_FILES = $(addprefix -o ,$(ECO_FINAL))
 
-.PHONY: eco-synth eco-layout eco-views eco-release
+.PHONY: eco-synth eco-layout eco-views eco-release spares-picture
 
 # The views' sub-make takes 1.0's rules alone.
 ifndef ECO_VIEWS_MAKE
@@ -39,6 +39,16 @@ eco-layout: $(ECO_FINAL)
 eco-views: eco-layout
 	$(MAKE) --no-print-directory ECO_VIEWS_MAKE=1 FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) $(ECO_OLD_FILES) \
 	  $(ECO_FLOW)/final.gds views
+
+# The floorplan note's picture of the spare clusters. The viewer exits 0 even
+# when it draws nothing, so the image itself is checked.
+spares-picture: $(ECO_FLOW)/final.def flow/picture_spares.tcl
+	mkdir -p $(ECO_REPORTS)
+	rm -f $(ECO_REPORTS)/spares.png
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$(abspath $(ECO_REPORTS)/spares.png) \
+	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui flow/picture_spares.tcl > $(ECO_REPORTS)/spares_picture.log 2>&1; \
+	  test -s $(ECO_REPORTS)/spares.png || { tail -n 20 $(ECO_REPORTS)/spares_picture.log; exit 1; }
+	cp $(ECO_REPORTS)/spares.png doc/spares.png
 
 eco-release: eco-views
 	$(MAKE) --no-print-directory VIEWS_DIR=$(ECO_VIEWS) RELEASE_DIR=views/1.1 views-release

@@ -34,7 +34,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard model/murphi/model.mk)
 
 .PHONY: rtl-check bench route signoff views model ci clean
-.PHONY: model-reference ci-signoff ci-flow ci-place-log ci-equiv ci-early ci-floorplan signoff-run slvt-share floorplan-final
+.PHONY: model-reference ci-signoff ci-eco ci-flow ci-place-log ci-equiv ci-early ci-floorplan signoff-run slvt-share floorplan-final
 
 # RTL AND TESTBENCH
 rtl-check:
@@ -54,23 +54,33 @@ route: $(FINAL_DEF) $(FINAL_GDS)
 views: $(VIEW_FILES)
 
 # SIGN-OFF
-# Every step runs, and the target fails when any of them has failed.
-define run_steps
+# Every step runs, and the target fails when any of them has failed. run_steps_with runs each step with the
+# make command that it is given.
+define run_steps_with
 	@passed=0; failed=0; \
-	for step in $(1); do \
+	for step in $(2); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(1) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
+run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-signoff: route
+# make signoff signs off both releases: 1.0's and 1.1's sign-off runs side by side, then the project's reports on
+# the ECO's database. make signoff-1.0 repeats release 1.0's run r10.
+signoff: route eco-views eco-synth
+	$(call run_steps,signoff-both eco-reports)
+
+signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-both:
+	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -79,8 +89,9 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 slvt-share: $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF)
 
+START_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
 floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(START_FLOORPLAN_DEF) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # RELEASE 1.1: COUNTER ECO
@@ -107,16 +118,40 @@ eco-rtl-check: eco-src
 eco-bench: eco-src
 	$(ECO_SIGNOFF) --only design,bench --out $(ECO_ROOT)/signoff-bench
 
+# SIGN-OFF OF RELEASE 1.1
+# The project's reports run on the ECO's database in a make of their own, which takes the ECO's folders and the
+# patched sources, and leaves the ECO's database as it was made.
+ECO_SIGNOFF_OUT ?= build/signoff/lpc-eco
+ECO_REPORT_DIR ?= $(ECO_ROOT)/reports
+ECO_REPORT_MAKE = $(MAKE) --no-print-directory ECO_VIEWS_MAKE=1 FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
+  REPORT_DIR=$(ECO_REPORT_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  START_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def SCAN_NETLIST=$(ECO_VIEWS)/lpc.v SCAN_WORK=$(ECO_ROOT)/scan/shift \
+  CHECK_DIR=$(ECO_ROOT)/checks $(ECO_OLD_FILES)
+ECO_REPORT_STEPS = $(ECO_REPORT_DIR)/clock_SS.txt $(ECO_REPORT_DIR)/clock_FF.txt $(ECO_REPORT_DIR)/clock_shift_SS.txt \
+  $(ECO_REPORT_DIR)/clock_shift_FF.txt $(ECO_REPORT_DIR)/clock_slew_SS.txt $(ECO_REPORT_DIR)/clock_slew_FF.txt \
+  $(ECO_REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
+
+.PHONY: eco-signoff-run eco-reports signoff-1.0 signoff-both
+eco-signoff-run: eco-synth eco-views
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+eco-reports:
+	$(call run_steps_with,$(ECO_REPORT_MAKE),$(ECO_REPORT_STEPS))
+
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-CI_STEPS = ci-signoff ci-flow ci-place-log ci-equiv ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-eco ci-flow ci-place-log ci-equiv ci-early ci-floorplan
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
 ci-signoff:
 	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
+
+# Release 1.1's configuration on the patched copy of the sources.
+ci-eco: eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/signoff-eco
 
 ci-flow: place place-report
 

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reading alone, in passes that each hunted one
 kind of failure: ordinary operation, then limits, errors and mode changes, then budgets. A second reading of the plan
-later added cases S1 to S5, and a reading of the implementation at commit ``3b605a3`` added cases T1 to T8. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`` added cases T1 to T8, and a
+reading of the release 1.1 plan added cases E1 to E4. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -160,3 +161,32 @@ named by their plusargs (Verification).
      - ``make ir`` was never run on the present grid, so the flow's own drop estimate checks nothing
      - ``make ir`` runs on the final database with its extracted parasitics and the bump sources
      - Run r08; README compares it with sign-off's ``ir``
+   * - E1
+     - high
+     - The new counter logic drives the counter D pins, 1.0's adder gates lose their load and are removed, and the
+       frozen placement (no start cell moved or removed) fails
+     - The 1.0 adders stay: an AO221 in front of each of the 352 counter D pins takes the 1.0 sum on one input, so no
+       1.0 cell loses its load. No 1.0 cell is removed, and the ECO script stops if a 1.0 cell moves or changes size
+     - Sign-off ``frozen`` of lpc-eco (placement, 0 changes) and its goals on cells added, removed, resized and moved
+   * - E2
+     - high
+     - reg_wdata[31:7] had no input flops. 25 new flops on a clk_cfg leaf fail the frozen clock tree, and copied from
+       a netlist without scan they sit on no chain
+     - 25 SDFHx1 scan flops, at most four on each clk_cfg leaf, no clock cell added or moved. 13 join chain 15 and 12
+       join chain 12 between lockup latches, so the chains stay within 2%. The frozen clock tree excepts them, the
+       two lockups and the tied spare flops by name
+     - Sign-off ``frozen``; ``make scan-shift`` through all 16 chains and the floorplan check's chain walk on the ECO
+       database; clock reports at SS and FF
+   * - E3
+     - medium
+     - WRITE_PAIRS at 0xFFFF_FFFE with a pending count of 3: carry, force to ones and load select must fit in the
+       clk_mc to clk_cfg path, and hold buffers on the old D pins may leave with the old cone
+     - Saturation from counter_q[31:3] (clk_cfg flops) and the carry of the low three bits, select last. The 1.0 D
+       nets and their hold buffers stay. A repair step limited to new cells adds hold delay on the new input paths
+     - Path groups clk_mc to clk_cfg and clk_cfg at SS and FF on the ECO database; sign-off ``slack`` of lpc-eco
+   * - E4
+     - medium
+     - A new cell placed under an untouched net's M1 wire shorts it or blocks its own pin access, and DRC or LVS fails
+     - Every net with a wire or via on M1, V1 or M2 over a new cell is routed again with the nets whose pins
+       changed, and counted in the ECO log
+     - Sign-off ``routing``, ``drc`` and ``lvs`` of lpc-eco; its goal on nets rerouted

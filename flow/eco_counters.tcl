@@ -80,18 +80,22 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
-proc add_cell {name master connections} {
-    set lib_cell [$::db findMaster $master]
-    if {$lib_cell eq "NULL"} {
-        error "eco: no master $master"
-    }
-    set inst [odb::dbInst_create $::block $lib_cell eco_$name]
+proc add_cell_named {name lib_cell connections} {
+    set inst [odb::dbInst_create $::block $lib_cell $name]
     foreach {pin net} $connections {
         [$inst findITerm $pin] connect $net
         touch $net
     }
     lappend ::new_insts $inst
     return $inst
+}
+
+proc add_cell {name master connections} {
+    set lib_cell [$::db findMaster $master]
+    if {$lib_cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    return [add_cell_named eco_$name $lib_cell $connections]
 }
 
 # A net takes its driver's name with _y, since Verilog keeps instances and
@@ -281,6 +285,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # ones, from clk_cfg flops alone, and the carry out of counter_q[2:0] plus
 # the pending count, which the majority cells give from the complements.
 set counter_d_moved 0
+set beside_flop {}
 for {set counter 0} {$counter < 11} {incr counter} {
     # The selects fan out to 32 bits over the counter's flops.
     set load [word_select load_$counter $write_base [expr {4 + $counter}]]
@@ -323,6 +328,7 @@ for {set counter 0} {$counter < 11} {incr counter} {
             [list A1 $sum A2 $load_n B1 $wdata($bit) B2 $load C $saturate]]
         [$select findITerm Y] connect $next
         move_load $counter_flop D $next
+        lappend beside_flop $select $counter_flop
         incr counter_d_moved
     }
 }
@@ -342,12 +348,31 @@ puts "eco: [llength $new_insts] cells added, $counter_d_moved counter D pins mov
 # SCAN CHAINS
 # The new flops join the two chains that pass through u_regs, between two
 # neighbouring u_regs flops of one clock, so that both chains stay within 2%
-# of the others. SDFH shifts its complement, which the chain list records
-# only by order.
+# of the others. Chain 12 holds clk_mc flops only, so a lockup latch stands
+# at each change of clock, as the stitch step puts them. SDFH shifts its
+# complement, which the chain list records only by order.
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set chain_lockups [dict create]
 set chain_lines {}
 set chain_file [open $::env(START_CHAINS)]
 while {[gets $chain_file line] >= 0} { lappend chain_lines $line }
 close $chain_file
+
+foreach line $chain_lines {
+    if {[regexp {^chain ([0-9]+) \S+ \S+ [0-9]+ ([0-9]+)} $line -> number count]} {
+        dict set chain_lockups $number $count
+    }
+}
+
+proc lockup {chain clock_net source} {
+    set name "scan_lockup_${chain}_[dict get $::chain_lockups $chain]"
+    dict incr ::chain_lockups $chain
+    set latch [add_cell_named $name $::lockup_master [list D $source CLK $clock_net]]
+    set out [odb::dbNet_create $::block ${name}_q]
+    [$latch findITerm Q] connect $out
+    touch $out
+    return [list $name $out]
+}
 
 proc chain_members {chain} {
     set members {}
@@ -406,12 +431,23 @@ foreach {chain bits} $chain_plan {
         }
         set trace [pin_net $driver A]
     }
+    set domain [lindex $members $best 2]
+    set lines {}
+    if {$domain ne "clk_cfg"} {
+        lassign [lockup $chain [pin_net $before CLK] $source] name source
+        lappend lines "lockup $name $domain"
+    }
     foreach bit $bits {
         move_load $wdata_flop($bit) SI $source
         set source $wdata_qn($bit)
+        lappend lines "flop [string map {\\ {}} [$wdata_flop($bit) getName]] clk_cfg"
+    }
+    if {$domain ne "clk_cfg"} {
+        lassign [lockup $chain [pin_net $wdata_flop([lindex $bits end]) CLK] $source] name source
+        lappend lines "lockup $name clk_cfg"
     }
     move_load $after SI $source
-    dict set insertions [lindex $members $best 1] [list $chain $bits [lindex $members $best 2]]
+    dict set insertions [lindex $members $best 1] [list $chain $lines]
     puts "eco: chain $chain takes wdata_q bits [lindex $bits 0] to [lindex $bits end] after [lindex $members $best 1]"
 }
 
@@ -427,14 +463,14 @@ foreach line $chain_lines {
         foreach {plan_chain bits} $chain_plan {
             if {$plan_chain == $chain} { incr length [llength $bits] }
         }
-        puts $chain_out "chain $chain $scan_in $scan_out $length $lockups"
+        puts $chain_out "chain $chain $scan_in $scan_out $length [dict get $chain_lockups $chain]"
         continue
     }
     puts $chain_out $line
     if {[regexp {^flop (\S+) (\S+)} $line -> name clock] && [dict exists $insertions $name]} {
-        lassign [dict get $insertions $name] chain bits clock
-        foreach bit $bits {
-            puts $chain_out "flop [string map {\\ {}} [$wdata_flop($bit) getName]] $clock"
+        lassign [dict get $insertions $name] chain lines
+        foreach inserted $lines {
+            puts $chain_out $inserted
         }
     }
 }
@@ -508,7 +544,7 @@ proc place_new_cells {cells} {
 
 proc legalize_new_cells {} {
     foreach inst $::old_insts {
-        $inst setPlacementStatus LOCKED
+        $inst setPlacementStatus FIRM
     }
     detailed_placement
     foreach inst $::old_insts {
@@ -518,7 +554,7 @@ proc legalize_new_cells {} {
     foreach inst $::old_insts {
         lassign [dict get $::old_place [$inst getName]] x y status master
         if {[list {*}[$inst getLocation]] ne [list $x $y] || [[$inst getMaster] getName] ne $master} {
-            puts "eco: [$inst getName] moved or resized"
+            puts "eco: [$inst getName] moved or resized: $x $y $master to [$inst getLocation] [[$inst getMaster] getName]"
             incr moved
         }
     }
@@ -529,9 +565,15 @@ proc legalize_new_cells {} {
 }
 
 place_new_cells $new_insts
-# The new flops start below their ports, beside the 1.0 write data flops.
+# The new flops start below their ports, beside the 1.0 write data flops,
+# and each select starts on its counter flop: the 1.0 sum and the flop's D
+# pin are its slowest wires, 130 ps on the clk_mc to clk_cfg path where the
+# mean of all its inputs placed it 10 um away.
 for {set bit 7} {$bit < 32} {incr bit} {
     $wdata_flop($bit) setLocation {*}$flop_target($bit)
+}
+foreach {select counter_flop} $beside_flop {
+    $select setLocation {*}[$counter_flop getLocation]
 }
 legalize_new_cells
 
@@ -543,10 +585,15 @@ source $flow_dir/spares.tcl
 # cells and nets change: sizes, buffers for the fanout of the load and
 # saturate selects, and hold delay on the new paths. Setup is not repaired
 # here, because the sizing pass of repair_timing also took 1.0 cells.
-foreach inst $old_insts { $inst setDoNotTouch 1 }
+# Hold repair places its buffers by shifting neighbours, so 1.0's cells
+# stay FIRM through it.
+foreach inst $old_insts {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+}
 foreach net $old_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells

@@ -722,7 +722,9 @@ def check_chains(design, masters, components):
                 misses.append(f"chain {index}: {name} drives nothing")
                 break
         chains.append({"members": members, "lockups": lockups})
-    left_out = sorted(flops - visited)
+    # Spare flops are on no chain: their inputs are tied low.
+    spares = sorted(name for name in flops - visited if re.match(r"spare_\d+_\d+_flop_\d+$", name))
+    left_out = sorted(flops - visited - set(spares))
     if left_out:
         misses.append(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")
     lengths = [len(chain["members"]) for chain in chains if chain]
@@ -731,7 +733,8 @@ def check_chains(design, masters, components):
     if spread > args.balance:
         misses.append(f"lengths {min(lengths)} to {max(lengths)}, spread {spread:.2f}% of the mean")
     check(f"{args.scan_chains} scan chains within {args.balance}%", misses,
-          f"{len(flops)} flops, {min(lengths)} to {max(lengths)} a chain, spread {spread:.2f}%" if lengths else "")
+          f"{len(flops) - len(spares)} flops, {min(lengths)} to {max(lengths)} a chain, spread {spread:.2f}%"
+          + (f"; {len(spares)} spare flops on no chain" if spares else "") if lengths else "")
 
     # CHAIN RULES
     misses = []

@@ -124,10 +124,16 @@ foreach clock $clocks {
     dict set arrivals $clock {}
 }
 set unclocked 0
+set spares 0
 dict for {name pin} $sinks {
     set pin_clocks {}
     foreach clock [get_property $pin clocks] {
         lappend pin_clocks [get_full_name $clock]
+    }
+    # Spare flops have their clock pins tied low.
+    if {[llength $pin_clocks] == 0 && [regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+        incr spares
+        continue
     }
     if {[llength $pin_clocks] == 0} {
         incr unclocked
@@ -166,6 +172,9 @@ proc summary {entries} {
 set failures 0
 set lines {}
 lappend lines "Clock tree at $corner in $mode mode (ps, from the $root port)"
+if {$spares > 0} {
+    lappend lines "Spare flops with tied clock pins, not counted: $spares"
+}
 lappend lines [format "%-16s %7s %8s %8s %8s %7s %9s %7s %s" group sinks earliest mean latest skew insertion skew verdict]
 lappend lines [format "%-16s %7s %8s %8s %8s %7s %9s %7s" "" "" "" "" "" "" limit limit]
 

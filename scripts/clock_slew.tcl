@@ -190,12 +190,16 @@ while {[llength $nets] > 0} {
 # every pin that the timer counts as part of the clock network.
 set missed_registers {}
 set missed_network {}
+set spare_clocks 0
 foreach pin [get_pins -hierarchical *] {
     set name [get_full_name $pin]
     if {[dict exists $tree $name]} {
         continue
     }
-    if {[get_property $pin is_register_clock]} {
+    if {[get_property $pin is_register_clock] && [regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+        # a spare flop, its clock pin tied low
+        incr spare_clocks
+    } elseif {[get_property $pin is_register_clock]} {
         lappend missed_registers $name
     } elseif {[sta::is_clock $pin]} {
         lappend missed_network $name
@@ -289,6 +293,9 @@ dict for {name value} $limits {
 }
 lappend lines ""
 lappend lines "Pins checked"
+if {$spare_clocks > 0} {
+    lappend lines [format "    %-28s %7d" "spare flops, tied (left out)" $spare_clocks]
+}
 foreach {kind label} $kind_names {
     lappend lines [format "    %-28s %7d" $label [dict get $counts $kind]]
 }

@@ -488,23 +488,30 @@ if {$step eq "constraints"} {
     }
     read_view [list read_sdc $sdc]
 
-    # The one gap that check_setup may show is an input that nothing reads,
-    # which it lists as an unconstrained endpoint.
+    # The gaps that check_setup may show are an input that nothing reads,
+    # which it lists as an unconstrained endpoint, and the clock pin of a
+    # spare flop, which is tied low.
     utl::teeStringBegin
     check_setup -verbose
     set report [utl::teeStringEnd]
     set section ""
     set unread 0
+    set spares 0
     foreach line [split $report \n] {
         if {[regexp {^Warning: (.*)} $line -> section] || [regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\] (.*)} $line -> kind section]} {
-            if {![string match "*unconstrained endpoints*" $section]} { miss "check_setup: $section" }
+            if {![string match "*unconstrained endpoints*" $section] && ![string match "*unclocked register/latch pins*" $section]} {
+                miss "check_setup: $section"
+            }
         } elseif {[regexp {^\s+(\S+)$} $line -> name] && [string match "*unconstrained endpoints*" $section]} {
             set port [get_ports -quiet $name]
             set loads [expr {[llength $port] ? [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] : -1}]
             if {$loads == 0} { incr unread } else { miss "check_setup: $name is an unconstrained endpoint" }
+        } elseif {[regexp {^\s+(\S+)$} $line -> name] && [string match "*unclocked register/latch pins*" $section]} {
+            if {[regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} { incr spares } else { miss "check_setup: $name is unclocked" }
         }
     }
     puts "check_setup: $unread unconstrained endpoints are inputs that nothing reads"
+    puts "check_setup: $spares unclocked pins are the tied clocks of spare flops"
     foreach side {max min} name {setup hold} {
         puts [format "%s worst slack %.1f ps, total negative slack %.1f ps" $name \
             [sta::worst_slack -$side] [sta::total_negative_slack -$side]]

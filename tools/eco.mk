@@ -51,5 +51,6 @@ spares-picture: $(ECO_FLOW)/final.def flow/picture_spares.tcl
 	cp $(ECO_REPORTS)/spares.png doc/spares.png
 
 eco-release: eco-views
-	$(MAKE) --no-print-directory VIEWS_DIR=$(ECO_VIEWS) RELEASE_DIR=views/1.1 views-release
+	$(MAKE) --no-print-directory ECO_VIEWS_MAKE=1 FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) $(ECO_OLD_FILES) \
+	  RELEASE_DIR=views/1.1 views-release
 endif

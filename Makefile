@@ -135,7 +135,10 @@ ECO_REPORT_STEPS = $(ECO_REPORT_DIR)/clock_SS.txt $(ECO_REPORT_DIR)/clock_FF.txt
 eco-signoff-run: eco-synth eco-views
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
+# The sub-make takes the ECO's database as old, so it would keep reports made from an earlier one: they are made
+# afresh each time.
 eco-reports:
+	rm -rf $(ECO_REPORT_DIR)
 	$(call run_steps_with,$(ECO_REPORT_MAKE),$(ECO_REPORT_STEPS))
 
 # CONTINUOUS INTEGRATION

@@ -165,15 +165,15 @@ except = ["u_regs.wdata_q*", "spare_*_flop_*", "scan_lockup_12_*"]
 reason = "a functional ECO on the routed database of release 1.0: new cells go into free sites, no 1.0 cell moves or is removed, and the only new clock sinks are the write data flops and the tied spare flops"
 
 # ECO TARGETS
-# Cells added: the patch's 675 (352 AO221 selects, 25 write data flops with their input buffers, 32 data
-# inverters, the decode, 11 saturation cones and the two ID bits), at most four delay cells on each of the 25 new
-# input paths for hold (100), and the 1,020 spare cells: 1,795. Nothing of 1.0 is removed, resized or moved.
+# Cells added: the patch's 677 (352 AO221 selects, 25 write data flops with their input buffers, 32 data
+# inverters, the decode, 11 saturation cones, the two ID bits and two lockup latches), at most four delay cells on each of the 25 new
+# input paths for hold (100), and the 1,020 spare cells: 1,797. Nothing of 1.0 is removed, resized or moved.
 # Nets rerouted: about 1,600 nets with a pin on a new cell or a changed pin, about 900 more with M1, V1 or M2
 # over a new cell, and the neighbours that the router moves while it repairs around them, which doubles the count
 # at most: 5,000.
 [[goal]]
 figure = "cells_added"
-max = 1795
+max = 1797
 
 [[goal]]
 figure = "cells_removed"

@@ -107,6 +107,16 @@ The target is a spread of at most 2% of the mean chain length. The stitch step p
 domains and wire length, and stops the flow if the spread is larger. With N scan flops each chain holds N/16 rounded up
 or down, plus at most two flops where a synchronizer straddles a cut.
 
+Release 1.1
+-----------
+
+The counter ECO adds 25 write data flops on clk_cfg (Release 1.1: counter ECO, Scan). Bits 7 to 19 join chain 15
+between two clk_cfg flops of ``u_regs``, and bits 20 to 31 join chain 12 after ``u_regs.pending_q[9][1]``, between
+two lockup latches, ``scan_lockup_12_0`` on clk_mc and ``scan_lockup_12_1`` on clk_cfg. The chains then hold 1,231
+to 1,244 flops, a spread of 1.05%, and 19,723 flops in all. The 170 spare flops are on no chain: their inputs are
+tied low, and a fix that uses one must stitch it. The ECO writes its own chain list, from which the shift simulation
+and the floorplan check's chain walk read the new order, and both ran on the ECO's database (run r11).
+
 Shift mode constraints
 ----------------------
 

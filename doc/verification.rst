@@ -352,6 +352,84 @@ cycle early after a reset, one bit of a packed access flipped, plain halves swap
 output not reset, bit 0 of ENCODING_ENABLE kept, and data for an idle id taken. Every fault failed at least one run.
 The Python tests include one that feeds the checks bad accesses and bad returns and expects each to fail.
 
+Release 1.1 bench
+-----------------
+
+The bench of release 1.1 is ``tb/`` with ``eco/lpc_tb.patch`` applied, in the patched copy that ``make eco-src``
+writes. It was written from the register port section of the interface note alone. It keeps the twelve runs, and
+its counter reference changes:
+
+- Each counter has a loaded value and a load window. A counter write, COUNTER_CLEAR and ``rst_cfg_n`` each load one.
+  The window runs from the request to the ack plus four clk_mc cycles, as COUNTER_CLEAR's did in 1.0.
+- A read must lie between min(loaded value + events surely counted since the load, 0xFFFF_FFFF) and min(loaded
+  value + events possibly counted, 0xFFFF_FFFF). A read in a quiet block must have one exact value.
+- ID reads 0x4C50_0220, and the random writes to the counters of 1.0's test now expect a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Run
+   * - ID value, on every full register sweep
+     - every run
+   * - Load and read back all eleven counters with traffic stopped (random, inverted, all ones, zero), and writes to
+       unmapped addresses that share a counter's low byte (0x0110, 0x0410, 0x1024, 0x8038, 0xFF1C)
+     - ``test=registers``
+   * - Each counter loaded 6 to 12 below the limit, stepped one event at a time to 0xFFFF_FFFF, read while 12 more
+       events arrive, then loaded while saturated
+     - ``test=registers``
+   * - WRITE_PAIRS at the full write rate (4.00 clk_mc cycles a pair) read while it climbs to the limit and holds, and
+       loaded 50 times while writes are counted
+     - ``test=registers``
+   * - Four back-to-back requests on WRITE_PAIRS and READ_PAIRS from 13 start values near the limit, at all four
+       clk_cfg phases
+     - ``test=registers``
+   * - Random loads, half of them near the limit, and reads under mixed traffic
+     - ``test=registers``
+   * - COUNTER_CLEAR of saturated counters, at rest (exactly 0) and under traffic
+     - ``test=registers``
+   * - ``rst_cfg_n`` alone with all counters at or near the limit and traffic running, in each clk_cfg phase
+     - ``test=reset_cfg``
+
+On the patched RTL all twelve runs pass in 2.4 s together, and ``test=registers`` grew from 7,203 to 41,627 cycles.
+Coverage is 769 of 769 lines and 390 of 390 branches, and the mutant draw of sign-off catches 30 of 30 and 20 of 20
+in control logic. A second draw (``--seed 2``) caught 26 of 30 and 20 of 20. Its four survivors lie in 1.0 logic
+(the SRAM clock pin of ``lpc_sram_64x256``, the test bypass, one address bit of a read-sequencer entry and one bit of
+``second_start``), and no test was added for them. Sign-off's ``gatesim`` runs the same bench on the resynthesized
+netlist and on the ECO's final netlist.
+
+Seven hand-made bad variants of the RTL patch stand in ``tests/cases/eco_bad_*.patch``, each to be applied in place
+of ``eco/lpc_regs.patch``. Each was run with ``make eco-bench`` in a scratch copy and fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing runs
+   * - ``wrap``: the counters wrap
+     - ``reset_cfg``, ``registers``
+   * - ``write_ignored``: a write does not load
+     - ``reset_cfg``, ``registers``
+   * - ``limit_short``: the counters hold at 0xFFFF_FFFE
+     - ``reset_cfg``, ``registers``
+   * - ``carry``: bit 2 of the pending count is left out of the carry
+     - ``reset_cfg``, ``registers``
+   * - ``id``: the revision stays 0x01
+     - all twelve
+   * - ``load_while_counting``: a load in a counting cycle keeps the events
+     - ``reset_cfg``, ``registers``
+   * - ``clear_saturated``: COUNTER_CLEAR misses a saturated counter
+     - ``registers``
+
+Not checked in the 1.1 bench:
+
+- Below the limit, that the events of the write's own clk_cfg cycle are lost. The specification gives only a largest
+  counting delay, so those events always lie in the uncertain window. A variant that adds them to the written value
+  passes ``test=registers`` and fails only ``test=reset_cfg``, where all ones plus the events wraps.
+- A run stops at 20 errors, so a variant caught early does not reach the later sections.
+- Misaligned counter addresses.
+
 Not checked
 -----------
 

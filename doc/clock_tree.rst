@@ -206,8 +206,10 @@ On r05, before the tree was built to the limit, it ended with 884 of 22,173 pins
 What was not measured
 ---------------------
 
-- Insertion and skew of the tree in shift mode, where clk_scan passes the same root mux and every clock gate is held
-  open by its test enable. Its slew is measured (above).
+- Insertion and skew of release 1.0's tree in shift mode, where clk_scan passes the same root mux and every clock
+  gate is held open by its test enable. Its slew is measured (above). From release 1.1 the clock report also runs in
+  shift mode (``MODE=shift``), and reports clk_scan's insertion and skew at SS and FF on the ECO's database against
+  the 80 ps skew of the functional domains. The specification sets no insertion target for clk_scan.
 - Slew at tree pins other than register and gate clock pins at TT, which sign-off does not read and make signoff does
   not run.
 - Insertion and skew with sign-off's own parasitics and derates. The clock report of the sign-off target reads them

@@ -16,3 +16,20 @@ lpc,setup_slack_ns,0.048726
 lpc,synth_cells,68098
 lpc,timed_endpoints,108392
 lpc,wire_length_um,1.29028e+06
+lpc-eco,bench_read_cycles_per_pair,4
+lpc-eco,bench_second_fetch_cycles,2
+lpc-eco,bench_write_cycles_per_pair,4
+lpc-eco,bench_write_latency_cycles,7
+lpc-eco,cell_area_um2,14559.5
+lpc-eco,core_area_um2,87488.7
+lpc-eco,die_area_um2,90000
+lpc-eco,excepted_endpoints,34
+lpc-eco,exceptions,11
+lpc-eco,hold_slack_ns,0.007408
+lpc-eco,max_delays_ns,6.363
+lpc-eco,period_ns,0.909
+lpc-eco,power_mw,142.463
+lpc-eco,setup_slack_ns,0.048638
+lpc-eco,synth_cells,68412
+lpc-eco,timed_endpoints,108521
+lpc-eco,wire_length_um,1.29705e+06

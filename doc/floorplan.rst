@@ -324,7 +324,9 @@ Prototype figures
 ~~~~~~~~~~~~~~~~~
 
 These figures come from a prototype on release 1.0's routed database, with the fillers removed and the spares added
-before the counter ECO's own cells. The ECO run gives its own figures in its log.
+before the counter ECO's own cells. In the ECO itself (run r11), where the spares follow the ECO's cells, the grid,
+clusters, cells and coverage came out the same, the farthest spare lay 8.26 um from its grid point, and none of the
+101,628 cells placed before the step moved. The picture is drawn from r11's final layout by ``make spares-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +346,7 @@ before the counter ECO's own cells. The ECO run gives its own figures in its log
    * - Farthest row point from a cluster
      - 24.6 um, at (164.1, 149.2) um under the notch south edge
    * - Farthest row point from a cell of each kind
-     - 23.6 um (inverter) to 26.0 um (``OAI21x1``), bounds taken at the nearest cluster
+     - 23.6 um (inverter) to 26.0 um (``OAI21x1``), bounds taken at the nearest cluster; 27.7 um for a flop in r11
    * - Cells moved
      - None
    * - Time of the step

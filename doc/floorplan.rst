@@ -346,7 +346,7 @@ clusters, cells and coverage came out the same, the farthest spare lay 8.26 um f
    * - Farthest row point from a cluster
      - 24.6 um, at (164.1, 149.2) um under the notch south edge
    * - Farthest row point from a cell of each kind
-     - 23.6 um (inverter) to 26.0 um (``OAI21x1``), bounds taken at the nearest cluster; 27.7 um for a flop in r11
+     - 23.6 um (inverter) to 26.0 um (``OAI21x1``), bounds taken at the nearest cluster, the same in r11
    * - Cells moved
      - None
    * - Time of the step

@@ -9,6 +9,24 @@ the interface note (Interface of Tinsnips-LPC) alone.
 The figures in these notes come from run r08, the layout in the 300 um box, unless they name run r09.
 Release 1.0 rebuilt that layout from a clean checkout, and its views came out byte for byte equal to r08's.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the counter ECO (Release 1.1: counter ECO). For the chip it changes the following,
+and nothing else: the outline, pins and their order, supply straps and clock tree are held by sign-off's frozen check.
+
+- Register port: the eleven counters saturate at 0xFFFF_FFFF and are loaded by a write to their address, and ID reads
+  0x4C50_0220 (Interface, Register port). Software tells the two releases apart by the ID's revision byte.
+- ``reg_wdata[31:7]`` are now read. Each drives a ``BUFx2`` input buffer, and the 1.1 Liberty views have setup and hold
+  arcs on them under the register port's budget, as on bits 6:0.
+- Views: ``views/1.1/`` holds the LEF, Liberty at SS and FF and both modes' SDC of 1.1, and ``make eco-views`` writes
+  them with GDS, netlist and SPEF into ``build/lpc_eco/views``. The LEF of 1.1 equals 1.0's. 1.0's views stay in
+  ``views/``.
+- Spare cells: 85 clusters of 12 cells (``spare_<column>_<row>_<cell>``) on a 19.7 um staggered grid, with their
+  inputs tied low, for metal-only changes (Floorplan, Spare cells). Their 170 flops have their clock pins tied low
+  and are on no scan chain.
+- Scan: the chains keep their ports and hold 1,231 to 1,244 flops. The shift order of chains 12 and 15 changes.
+
 Views
 -----
 

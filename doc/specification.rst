@@ -11,6 +11,11 @@ plan's estimate of about 50,000 standard cells came out at 68,098 after synthesi
 What is seen at the ports and registers, including the access format, the ordering outcomes and the resets, is in the
 interface note (Interface of Tinsnips-LPC). This document gives the design behind it.
 
+Release 1.1 changes ``lpc_regs`` alone: the event counters saturate at all ones and are loaded by a write, and the
+ID's revision byte is 0x02. Saturation is taken from counter_q[31:3] all ones and the carry out of counter_q[2:0]
+plus the pending count, with the load and clear select last, so the clk_mc to clk_cfg path gains little. The change
+is a patch to this RTL, carried into the layout as an ECO (Release 1.1: counter ECO).
+
 Data flow
 ---------
 

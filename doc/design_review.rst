@@ -168,6 +168,7 @@ named by their plusargs (Verification).
      - The 1.0 adders stay: an AO221 in front of each of the 352 counter D pins takes the 1.0 sum on one input, so no
        1.0 cell loses its load. No 1.0 cell is removed, and the ECO script stops if a 1.0 cell moves or changes size
      - Sign-off ``frozen`` of lpc-eco (placement, 0 changes) and its goals on cells added, removed, resized and moved
+       (runs r11 and r12)
    * - E2
      - high
      - reg_wdata[31:7] had no input flops. 25 new flops on a clk_cfg leaf fail the frozen clock tree, and copied from
@@ -183,10 +184,11 @@ named by their plusargs (Verification).
        clk_mc to clk_cfg path, and hold buffers on the old D pins may leave with the old cone
      - Saturation from counter_q[31:3] (clk_cfg flops) and the carry of the low three bits, select last. The 1.0 D
        nets and their hold buffers stay. A repair step limited to new cells adds hold delay on the new input paths
-     - Path groups clk_mc to clk_cfg and clk_cfg at SS and FF on the ECO database; sign-off ``slack`` of lpc-eco
+     - Path groups clk_mc to clk_cfg and clk_cfg at SS and FF on the ECO database (r12: +138.1 ps setup at SS,
+       +36.0 ps hold at FF); sign-off ``slack`` of lpc-eco
    * - E4
      - medium
      - A new cell placed under an untouched net's M1 wire shorts it or blocks its own pin access, and DRC or LVS fails
      - Every net with a wire or via on M1, V1 or M2 over a new cell is routed again with the nets whose pins
        changed, and counted in the ECO log
-     - Sign-off ``routing``, ``drc`` and ``lvs`` of lpc-eco; its goal on nets rerouted
+     - Sign-off ``routing``, ``drc`` and ``lvs`` of lpc-eco; its goal on nets rerouted (r12: 3,811 of at most 5,000)

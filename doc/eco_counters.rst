@@ -168,3 +168,10 @@ Run r11 (``runs/r11_record_eco.rst``) built 1.0 and the ECO from a clean checkou
      - 0 faults, 0 violations
    * - Flow timing (4 scenes, extracted)
      - setup 37.4 ps at SS and 248.5 ps at FF, hold 23.6 ps at SS and 7.1 ps at FF; 1.0 had 37.6, 243.7, 23.7 and 7.5
+
+Run r12 (``runs/r12_release_eco.rst``) rebuilt the same layout from a clean checkout of ``792f45a``, and sign-off of
+``lpc-eco`` ended SIGNOFF PASS under the release bars. It counted 1,747 cells added, none removed, resized or moved,
+and 3,811 nets rerouted: the 2,591 that the stage unrouted and the neighbours that the router moved. The worst clk_mc
+to clk_cfg path (review case E3) has +138.1 ps at SS and +271.2 ps at FF for setup, and +77.7 ps and +36.0 ps for
+hold, on sign-off's parasitics; in 1.0 it had +172.8 ps of setup at SS. The path now ends through an AO221 at
+``u_regs.counter_q[1][31]``, and the saturation cone is not the worst path into the counters.

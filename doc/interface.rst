@@ -330,13 +330,14 @@ ignored, and an unmapped address reads 0.
      - STATUS
      - RW1C
      - 0
-     - bit 0 DIV_SYNC_ERROR, sticky, cleared by writing 1
+     - bit 0 DIV_SYNC_ERROR, sticky, cleared by writing 1. Bit 1 COUNTER_SATURATED, sticky, cleared by writing 1
+       (release 1.2). Bits 31:2 read 0
    * - 0x0C
      - ID
      - RO
-     - 0x4C50_02\ *dd*
-     - ``dd`` is ADDRESS_MATCH_DEPTH, 0x20 in this build. Byte 1 is the revision: 0x02 in release 1.1, 0x01 in
-       release 1.0
+     - 0x4C50_03\ *dd*
+     - ``dd`` is ADDRESS_MATCH_DEPTH, 0x20 in this build. Byte 1 is the revision: 0x03 in release 1.2, 0x02 in
+       release 1.1, 0x01 in release 1.0
    * - 0x10
      - WRITE_PAIRS
      - RW
@@ -374,6 +375,26 @@ it, so one counter can be restarted without COUNTER_CLEAR. The events that would
 the write are lost, and the counter holds the written value. An event is counted at most three clk_cfg cycles after it
 happens at its port (a pair is counted as sent when it enters the compressed write buffer). Events during rst_cfg_n or
 in the cycle of a COUNTER_CLEAR write may be lost.
+
+STATUS.COUNTER_SATURATED is set at the clk_cfg edge after any clk_cfg cycle in which one of the eleven counters holds
+0xFFFF_FFFF and that counter is not written, cleared by COUNTER_CLEAR or reset in the same cycle. It then stays 1 until
+a write to STATUS with bit 1 set, or rst_cfg_n. A set in the cycle of such a write wins over the clear, so the bit reads
+1 again as long as a counter still holds the limit. Each STATUS bit is cleared only by a 1 in its own position, and a
+write of 0x3 clears both. As seen at the port:
+
+- A STATUS read whose request is taken at least one clk_cfg cycle after a read of the counter would first have
+  returned 0xFFFF_FFFF returns bit 1 set. Counted events reach the limit at most three clk_cfg cycles after the event
+  at its port, so bit 1 is readable at most four clk_cfg cycles after it.
+- A write that loads 0xFFFF_FFFF into a counter sets bit 1 two clk_cfg cycles after its request is taken, which is
+  before the next request can be taken. So a STATUS read after that write returns bit 1 set.
+- The port takes one request at a time, so no read shares a cycle with a clear. The first STATUS read after a write
+  of 1 to bit 1 returns 1 while a counter holds 0xFFFF_FFFF and 0 otherwise. After COUNTER_CLEAR it returns 1 until
+  bit 1 is written with 1.
+- The write that clears bit 1, like every write, returns 0 on ``reg_rdata``.
+- The counters and both STATUS bits are 0 after rst_cfg_n, whether or not the port was busy, and the first request
+  after it reads them as 0.
+
+Release 1.1 has no bit 1 (it reads 0) and its revision is 0x02.
 
 In release 1.0 the counters wrap from 0xFFFF_FFFF to 0, are read-only (a write to them is acknowledged and ignored), and
 ``reg_wdata[31:7]`` are not read. At one pair every four clk_mc cycles, WRITE_PAIRS counts 275 million pairs a second

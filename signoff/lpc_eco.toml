@@ -155,13 +155,18 @@ sources.VSS = [
 
 # FROZEN AGAINST RELEASE 1.0
 # The start is release 1.0's final layout as make builds it from the same commit.
-# The clock tree gains sinks and nothing else: the 25 write data flops of reg_wdata[31:7], each on a clk_cfg leaf
-# (names u_regs.wdata_q[7] to [31], with the 1.0 flops of bits 6:0 unchanged under the same pattern), and the 170
-# spare flops, whose clock pins are tied low. No 1.0 cell is removed, so placement needs no exception.
+# The clock tree gains sinks and nothing else: the 25 write data flops of reg_wdata[31:7], each on a clk_cfg leaf,
+# and the 170 spare flops, whose clock pins are tied low. The write data flops are named one by one, bits 7 to 31,
+# so that a change to the 1.0 flops of bits 6:0 fails. No 1.0 cell is removed, so placement needs no exception.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs.wdata_q*", "spare_*_flop_*", "scan_lockup_12_*"]
+except = ["u_regs.wdata_q[7]*", "u_regs.wdata_q[8]*", "u_regs.wdata_q[9]*", "u_regs.wdata_q[10]*",
+  "u_regs.wdata_q[11]*", "u_regs.wdata_q[12]*", "u_regs.wdata_q[13]*", "u_regs.wdata_q[14]*", "u_regs.wdata_q[15]*",
+  "u_regs.wdata_q[16]*", "u_regs.wdata_q[17]*", "u_regs.wdata_q[18]*", "u_regs.wdata_q[19]*", "u_regs.wdata_q[20]*",
+  "u_regs.wdata_q[21]*", "u_regs.wdata_q[22]*", "u_regs.wdata_q[23]*", "u_regs.wdata_q[24]*", "u_regs.wdata_q[25]*",
+  "u_regs.wdata_q[26]*", "u_regs.wdata_q[27]*", "u_regs.wdata_q[28]*", "u_regs.wdata_q[29]*", "u_regs.wdata_q[30]*",
+  "u_regs.wdata_q[31]*", "spare_*_flop_*", "scan_lockup_12_*"]
 reason = "a functional ECO on the routed database of release 1.0: new cells go into free sites, no 1.0 cell moves or is removed, and the only new clock sinks are the write data flops and the tied spare flops"
 
 # ECO TARGETS

@@ -34,7 +34,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard model/murphi/model.mk)
 
 .PHONY: rtl-check bench route signoff views model ci clean
-.PHONY: model-reference ci-signoff ci-eco ci-flow ci-place-log ci-equiv ci-early ci-floorplan signoff-run slvt-share floorplan-final
+.PHONY: model-reference ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan signoff-run slvt-share floorplan-final
 
 # RTL AND TESTBENCH
 rtl-check:
@@ -71,16 +71,16 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off both releases: 1.0's and 1.1's sign-off runs side by side, then the project's reports on
-# the ECO's database. make signoff-1.0 repeats release 1.0's run r10.
-signoff: route eco-views eco-synth
-	$(call run_steps,signoff-both eco-reports)
+# make signoff signs off the three releases: the sign-off runs of 1.0, 1.1 and 1.2 side by side, then the
+# project's reports on the databases of 1.1 and 1.2. make signoff-1.0 repeats release 1.0's run r10.
+signoff: route eco-views eco-synth metal-views metal-synth
+	$(call run_steps,signoff-all eco-reports metal-reports)
 
 signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-signoff-both:
-	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run
+signoff-all:
+	$(MAKE) --no-print-directory -j 3 signoff-run eco-signoff-run metal-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -104,19 +104,43 @@ ECO_CONFIG := signoff/lpc_eco.toml
 ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: eco-src eco-rtl-check eco-bench
-eco-src:
-	rm -rf $(ECO_ROOT)/src.new && mkdir -p $(ECO_ROOT)/src.new $(ECO_SRC)
-	cp -r rtl tb $(ECO_ROOT)/src.new/
-	for p in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_ROOT)/src.new < $$p || exit 1; done
-	cd $(ECO_ROOT)/src.new && find . -type f | while read -r f; do \
+
+# patched_copy applies the patches $(2) in order to a copy of rtl/ and tb/ under $(1)/src.
+define patched_copy
+	rm -rf $(1)/src.new && mkdir -p $(1)/src.new $(1)/src
+	cp -r rtl tb $(1)/src.new/
+	for p in $(2); do patch --quiet --no-backup-if-mismatch -p1 -d $(1)/src.new < $$p || exit 1; done
+	cd $(1)/src.new && find . -type f | while read -r f; do \
 	  cmp -s "$$f" "../src/$$f" || { mkdir -p "../src/$$(dirname "$$f")"; cp -p "$$f" "../src/$$f"; }; done
-	rm -rf $(ECO_ROOT)/src.new
+	rm -rf $(1)/src.new
+endef
+
+eco-src:
+	$(call patched_copy,$(ECO_ROOT),$(ECO_PATCHES))
 
 eco-rtl-check: eco-src
 	$(ECO_SIGNOFF) --only lock,design --out $(ECO_ROOT)/signoff-rtl
 
 eco-bench: eco-src
 	$(ECO_SIGNOFF) --only design,bench --out $(ECO_ROOT)/signoff-bench
+
+# RELEASE 1.2: METAL-ONLY ECO
+# Release 1.2's patches in eco/1.2 go on top of 1.1's, in a copy of its own.
+METAL_ROOT ?= build/lpc_metal
+METAL_SRC := $(METAL_ROOT)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/1.2/*.patch))
+METAL_CONFIG := signoff/lpc_metal.toml
+METAL_SIGNOFF = signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: metal-src metal-rtl-check metal-bench
+metal-src:
+	$(call patched_copy,$(METAL_ROOT),$(METAL_PATCHES))
+
+metal-rtl-check: metal-src
+	$(METAL_SIGNOFF) --only lock,design --out $(METAL_ROOT)/signoff-rtl
+
+metal-bench: metal-src
+	$(METAL_SIGNOFF) --only design,bench --out $(METAL_ROOT)/signoff-bench
 
 # SIGN-OFF OF RELEASE 1.1
 # The project's reports run on the ECO's database in a make of their own, which takes the ECO's folders and the
@@ -141,10 +165,51 @@ eco-reports:
 	rm -rf $(ECO_REPORT_DIR)
 	$(call run_steps_with,$(ECO_REPORT_MAKE),$(ECO_REPORT_STEPS))
 
+# SIGN-OFF OF RELEASE 1.2
+# The reports on the metal ECO's database follow 1.1's, with the new clock sink named in the clock reports, and
+# add the digest of 1.1's placement and the list of masks that differ from 1.1's.
+METAL_SIGNOFF_OUT ?= build/signoff/lpc-metal
+METAL_REPORT_DIR ?= $(METAL_ROOT)/reports
+METAL_NEW_SINK = $(shell awk '/^sticky_flop/ {print $$2}' $(METAL_FLOW)/reports/metal_nets.txt 2>/dev/null)
+METAL_REPORT_MAKE = $(MAKE) --no-print-directory ECO_VIEWS_MAKE=1 FLOW_DIR=$(METAL_FLOW) VIEWS_DIR=$(METAL_VIEWS) \
+  REPORT_DIR=$(METAL_REPORT_DIR) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) SYNTH_DIR=$(METAL_SYNTH_DIR) \
+  RTL_FILES="$(METAL_RTL_FILES)" START_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def SCAN_NETLIST=$(METAL_VIEWS)/lpc.v \
+  SCAN_WORK=$(METAL_ROOT)/scan/shift CHECK_DIR=$(METAL_ROOT)/checks CLOCK_NAMED_SINKS="$(METAL_NEW_SINK)" \
+  $(METAL_OLD_FILES)
+METAL_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(METAL_REPORT_DIR)/%) metal-digest metal-mask-list
+
+.PHONY: metal-signoff-run metal-reports
+metal-signoff-run: metal-synth metal-views
+	$(METAL_SIGNOFF) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)
+
+metal-reports:
+	rm -rf $(METAL_REPORT_DIR)
+	test -n "$(METAL_NEW_SINK)"
+	$(call run_steps_with,$(METAL_REPORT_MAKE),$(METAL_REPORT_STEPS))
+
+# Each check of the metal ECO's base is seen to fail once on a bad input: the digest on 1.1's DEF with one cell
+# moved by a site, and the mask list on 1.1's GDS with a box added on Active and one on M3.
+METAL_DEMO_DIR ?= $(METAL_ROOT)/demo
+METAL_MOVED_CELL ?= _09948_
+.PHONY: metal-check-demos
+metal-check-demos:
+	mkdir -p $(METAL_DEMO_DIR)
+	awk -v cell=$(METAL_MOVED_CELL) -v site=54 '$$1 == "-" && $$2 == cell { for (i = 4; i < NF; i++) \
+	  if ($$i == "(") { $$(i + 1) += site; break } } 1' $(ECO_FLOW)/final.def > $(METAL_DEMO_DIR)/final_moved.def
+	! cmp -s $(ECO_FLOW)/final.def $(METAL_DEMO_DIR)/final_moved.def
+	status=0; python3 scripts/placement_digest.py --def $(METAL_DEMO_DIR)/final_moved.def --check $(METAL_DIGEST) \
+	  || status=$$?; test $$status -eq 1
+	$(KLAYOUT_PYTHON) tests/cases/mask_bad_shapes.py --gds $(ECO_FLOW)/final.gds --out $(METAL_DEMO_DIR)/final_bad_shapes.gds
+	status=0; $(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(ECO_FLOW)/final.gds --new $(METAL_DEMO_DIR)/final_bad_shapes.gds \
+	  --top $(DESIGN_NAME) --hold $(METAL_HELD_LAYERS) --name 31/0=PLACEMENT_BLK --out $(METAL_DEMO_DIR)/masks_bad.txt \
+	  || status=$$?; test $$status -eq 1
+	grep -q "^Base layers changed: 11/0 Active" $(METAL_DEMO_DIR)/masks_bad.txt
+	grep -q "^Masks to remake:.*30/0 M3" $(METAL_DEMO_DIR)/masks_bad.txt
+
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-CI_STEPS = ci-signoff ci-eco ci-flow ci-place-log ci-equiv ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
 
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -155,6 +220,10 @@ ci-signoff:
 # Release 1.1's configuration on the patched copy of the sources.
 ci-eco: eco-src
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/signoff-eco
+
+# Release 1.2's configuration on its patched copy.
+ci-metal: metal-src
+	$(METAL_SIGNOFF) --only lock,design,bench --out $(CI_DIR)/signoff-metal
 
 ci-flow: place place-report
 

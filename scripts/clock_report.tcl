@@ -224,6 +224,27 @@ foreach clock $clocks {
 lappend lines "Macro clock pins (estimates: their loads come from the macros' typical views)"
 lappend lines {*}[lsort $macro_lines]
 
+# Sinks that a change adds, each with the leaf net that it joined.
+if {[info exists ::env(NAMED_SINKS)] && [string trim $::env(NAMED_SINKS)] ne ""} {
+    foreach inst_name $::env(NAMED_SINKS) {
+        set pin [get_pins -quiet $inst_name/CLK]
+        if {[llength $pin] == 0} {
+            fail "named sink $inst_name has no clock pin"
+        }
+        set leaf [get_nets -of_objects $pin]
+        set pin_clocks {}
+        foreach clock [get_property $pin clocks] {
+            lappend pin_clocks [get_full_name $clock]
+        }
+        if {[llength $pin_clocks] == 0} {
+            fail "named sink $inst_name/CLK has no clock"
+        }
+        lappend lines [format "Named sink %s/CLK on leaf %s (%d pins), %s, arrival %.1f" $inst_name \
+                           [get_full_name $leaf] [llength [get_pins -of_objects $leaf]] [join $pin_clocks] \
+                           [get_property $pin arrival_max_rise]]
+    }
+}
+
 if {$failures == 0} {
     lappend lines "PASS clock_report $corner $mode"
 } else {

@@ -97,6 +97,7 @@ signoff_spef = spef=$(SIGNOFF_OUT)/parasitics/$(1).spef; if [ -f $$spef ]; then 
 $(REPORT_DIR)/clock_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) CORNER=$* REPORT=$@.new \
+	  NAMED_SINKS="$(CLOCK_NAMED_SINKS)" \
 	  $(CHECK_LAYOUT) scripts/clock_report.tcl > $(REPORT_DIR)/clock_$*.log 2>&1; status=$$?; \
 	  if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_$*.log; fi; \
 	  test $$status -eq 0 && mv -f $@.new $@
@@ -105,6 +106,7 @@ $(REPORT_DIR)/clock_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(FUNC_SDC)
 $(REPORT_DIR)/clock_shift_%.txt: $(FINAL_DEF) scripts/clock_report.tcl constraints/lpc_shift.sdc
 	mkdir -p $(@D)
 	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=constraints/lpc_shift.sdc MODE=shift \
+	  NAMED_SINKS="$(CLOCK_NAMED_SINKS)" \
 	  CORNER=$* REPORT=$@.new $(CHECK_LAYOUT) scripts/clock_report.tcl > $(REPORT_DIR)/clock_shift_$*.log 2>&1; \
 	  status=$$?; if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_shift_$*.log; fi; \
 	  test $$status -eq 0 && mv -f $@.new $@

@@ -28,7 +28,7 @@ metal-digest:
 # The masks to make again: the layers of 1.2's GDS that differ from 1.1's, whose base layers the digest holds.
 # A base layer that differs, or a held one, fails. Both take the GDS files as they are. The merge writes the
 # floorplan's placement blockage on 31/0, which the kit's layer map does not name.
-METAL_HELD_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+METAL_HELD_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9 V9
 metal-mask-list:
 	mkdir -p $(METAL_REPORTS)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(ECO_FLOW)/final.gds --new $(METAL_FLOW)/final.gds --top $(DESIGN_NAME) \

@@ -24,6 +24,7 @@ if {[catch {
     while {[gets $file name] >= 0} { lappend names $name }
     close $file
     set used 0
+    set clusters [dict create]
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
@@ -32,11 +33,17 @@ if {[catch {
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         gui::highlight_inst [$inst getName] 0
         set box [$inst getBBox]
+        regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> cluster
+        dict set clusters $cluster $box
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
         incr used
     }
     if {$used == 0} { error "no used spares in $::env(PICTURE_DEF)" }
+    dict for {cluster box} $clusters {
+        gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+            $cluster center red 14
+    }
     foreach name $names {
         if {[$block findNet $name] eq "NULL"} { error "no net $name" }
         gui::highlight_net $name 1

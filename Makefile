@@ -92,6 +92,7 @@ slvt-share: $(FINAL_DEF)
 START_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
 floorplan-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(START_FLOORPLAN_DEF) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	  --patch-settings flow/metal_route.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 # RELEASE 1.1: COUNTER ECO
@@ -242,6 +243,7 @@ ci-early:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	  --patch-settings flow/metal_route.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
 clean:

@@ -24,6 +24,8 @@ parser.add_argument("--macros", type=int, default=16)
 parser.add_argument("--scan-chains", type=int, default=16)
 parser.add_argument("--balance", type=float, default=2.0, help="largest spread of chain lengths in percent of the mean")
 parser.add_argument("--top-layer", default="M7")
+parser.add_argument("--patch-settings", action="append", default=[],
+                    help="flow file that routes a metal-only patch under held masks: it may stop below the top layer")
 parser.add_argument("--edge-tolerance", type=float, default=0.5, help="distance in um within which a pin counts as on an edge")
 args = parser.parse_args()
 
@@ -592,7 +594,10 @@ def main():
         for layer in (low, high):
             if layer is not None and layer not in layers:
                 misses.append(f"{path} names unknown layer {layer}")
-        if high is not None and high in layers and high != args.top_layer:
+        patch = path in [os.path.relpath(os.path.abspath(name), ROOT) for name in args.patch_settings]
+        if high is not None and high in layers and layers.index(high) > top:
+            misses.append(f"{path} routes signals up to {high}, above the plan's {args.top_layer}")
+        elif high is not None and high in layers and high != args.top_layer and not patch:
             misses.append(f"{path} routes signals up to {high}, the plan says {args.top_layer}")
         if low is not None and low in layers and layers.index(low) > top:
             misses.append(f"{path} starts signals at {low}")

@@ -16,7 +16,7 @@
    bit forward_exact = 0;
    longint reads_since_clear = 0;
    longint fetches_since_clear = 0;
-@@ -1123,14 +1128,32 @@
+@@ -1146,14 +1151,32 @@
    endfunction
  
    // REGISTER PORT
@@ -54,7 +54,7 @@
          upper++;
      end
      if (counter >= PLAIN_PAIRS)
-@@ -1142,9 +1165,20 @@
+@@ -1165,9 +1188,20 @@
          upper = lower;
        end
      end
@@ -77,7 +77,7 @@
    endfunction
  
    function automatic void check_register(logic [15:0] address, logic [31:0] value, longint t_request, longint t_ack);
-@@ -1189,13 +1223,9 @@
+@@ -1212,13 +1246,9 @@
          control_value = op.data & 32'h1;
          add_setting(t_request, t_ack + 12);
          if (op.data[1]) begin
@@ -93,7 +93,7 @@
          end
        end
        REG_ENABLE: begin
-@@ -1207,7 +1237,9 @@
+@@ -1230,7 +1260,9 @@
            status_value = 0;
            status_sure_after = t_ack + 1;
          end
@@ -158,7 +158,7 @@
      forward_exact = 1;
      ignore_returns_through = cycle + 5;
      wait_cycles(40);
-@@ -1287,6 +1287,12 @@
+@@ -1327,6 +1327,12 @@
          traffic(100000, 50);
        join_none
        wait_cycles(random_range(100, 200));
@@ -171,7 +171,7 @@
        align_phase(phase);
        assert_reset(CFG);
        wait_cycles(32);
-@@ -1422,6 +1428,224 @@
+@@ -1462,6 +1468,224 @@
      wait_quiet();
    endtask
  
@@ -396,7 +396,7 @@
    // REGISTERS AND COUNTERS
    task automatic test_registers();
      check_all_registers();
-@@ -1484,6 +1708,16 @@
+@@ -1524,6 +1748,16 @@
      join
      wait_quiet();
      check_all_registers();
@@ -412,4 +412,4 @@
 +    clear_saturated();
    endtask
  
-   // RUN
+   // CAPTURE IN TEST MODE

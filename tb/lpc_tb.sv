@@ -624,9 +624,12 @@ module lpc_tb;
   ready_read_t ready_reads[$];                // oldest first
   int passes_max[2] = '{0, 0};
   longint passes_total[2] = '{0, 0};
+  int half1_last = -1;                        // id of the last half-1 command, -1 when unknown
+  longint half1_exact = 0;
 
   function automatic void clear_ready();
     ready_reads.delete();
+    half1_last = -1;
   endfunction
 
   // A read is listed for its return only while the host still waits for a read of its pair, which
@@ -663,12 +666,32 @@ module lpc_tb;
     ready_reads.delete(taken);
   endfunction
 
+  // The search for a half-1 command starts at the id after the last one. A read that was ready before
+  // the taken one, so also when it was picked, must not lie between that start and the taken id. Only a
+  // listed read's command is surely a pick of the search. Any other (a command issued again after
+  // rst_dfi_n, one picked before a reset, or one of a dropped read) leaves the start unknown.
   function automatic void half1_taken(logic [5:0] id);
+    int taken = -1;
     foreach (ready_reads[i])
       if (ready_reads[i].kind == HALF1_PICK && ready_reads[i].id == int'(id)) begin
-        take_ready(i);
-        return;
+        taken = i;
+        break;
       end
+    if (taken < 0) begin
+      half1_last = -1;
+      return;
+    end
+    if (half1_last >= 0) begin
+      int start = (half1_last + 1) % DEPTH;
+      int span = (int'(id) - start + DEPTH) % DEPTH;
+      half1_exact++;
+      for (int i = 0; i < taken; i++)
+        if (ready_reads[i].kind == HALF1_PICK && (ready_reads[i].id - start + DEPTH) % DEPTH < span)
+          fail($sformatf("half-1 command of id %0d after id %0d, where id %0d was ready earlier and comes first in the round robin",
+                         id, half1_last, ready_reads[i].id));
+    end
+    half1_last = int'(id);
+    take_ready(taken);
   endfunction
 
   // A return is matched to its read by the pair. Where another read of the pair is still out, the
@@ -1211,6 +1234,26 @@ module lpc_tb;
     endcase
   endfunction
 
+  // The fields are random while reg_req is low, half of the time a write or read of a mapped register,
+  // which the block must ignore. The choice of a mapped address draws from its own generator, so that the
+  // other random draws of every run stay as they were.
+  logic [31:0] idle_state = 32'h2545_F491;
+
+  function automatic logic [31:0] idle_random();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
+  endfunction
+
+  function automatic void register_idle_fields();
+    reg_write = random32() & 1;
+    reg_addr = random32() & 16'hFFFF;
+    reg_wdata = random32();
+    if (idle_random() % 2 == 0)
+      reg_addr = REG_CONTROL + 16'(4 * (idle_random() % (4 + COUNTERS)));
+  endfunction
+
   function automatic void register_tick();
     bit ack = reg_ack;
     if (checks_on && !in_window(CFG, cfg_count, 0)) begin
@@ -1233,11 +1276,8 @@ module lpc_tb;
           reg_wait = 0;
           reg_request_cycle = cycle;
         end
-        if (!reg_req) begin
-          reg_write = random32() & 1;
-          reg_addr = random32() & 16'hFFFF;
-          reg_wdata = random32();
-        end
+        if (!reg_req)
+          register_idle_fields();
       end
       REG_WAIT: begin
         if (ack) begin
@@ -1254,9 +1294,7 @@ module lpc_tb;
         reg_req = 0;
         reg_state = REG_IDLE;
         reg_gap = random_range(0, 2);
-        reg_write = random32() & 1;
-        reg_addr = random32() & 16'hFFFF;
-        reg_wdata = random32();
+        register_idle_fields();
       end
     endcase
   endfunction

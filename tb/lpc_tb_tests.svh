@@ -233,11 +233,13 @@
       pool.push_back(fresh_pair());
   endfunction
 
+  // Pairs of reads that rst_mc_n dropped wait until the block has settled, because a command that the clk_dfi
+  // side still holds for the dropped read cannot be told from the command of a new read of the pair.
   function automatic logic [30:0] pool_pick();
     logic [30:0] pair;
     repeat (16) begin
       pair = pool[random_range(0, pool.size() - 1)];
-      if (!unsettled.exists(pair))
+      if (!unsettled.exists(pair) && !dropped_pairs.exists(pair))
         return pair;
     end
     return fresh_pair();
@@ -1012,10 +1014,48 @@
     held_command_reissue();
   endtask
 
+  // A read R and then a plain write W of one pair, with R in each entry in turn. W must not reach the
+  // scheduler before R's half 1 has returned, so R's half-1 command still finds the old data. Ids are
+  // taken lowest first, so reads of fresh pairs under long delays fill the entries below R. Each entry
+  // takes a pair and its complement, so that every address bit is seen at both values.
+  task automatic read_before_write_each_id();
+    note("case read_before_write_each_id");
+    delay_min = round_trip_limit;
+    delay_max = round_trip_limit;
+    for (int id = 0; id < DEPTH; id++) begin
+      logic [30:0] first = fresh_pair();
+      for (int complement = 0; complement < 2; complement++) begin
+        logic [30:0] pair = complement ? ~first : first;
+        logic [30:0] pairs[$];
+        pair_t old_data = random_pair();
+        longint start;
+        repeat (id) begin
+          pairs.push_back(fresh_pair());
+          preload_pair(pairs[$], random_pair(), 0);
+        end
+        preload_pair(pair, old_data, 0);
+        read_back(pairs);
+        start = cycle;
+        void'(enqueue_read(pair));
+        enqueue_write(pair, random_pair());
+        wait_command_taken({pair, 1'b0}, start);
+        if (id_state[id] != ID_HALF0 || id_address[id] != {pair, 1'b0})
+          fail($sformatf("read of pair %h did not take id %0d", pair, id));
+        wait_command_taken({pair, 1'b1}, start);
+        if (stored_at({pair, 1'b0}).data != old_data[511:0])
+          fail($sformatf("pair %h written before the read accepted ahead of the write had its half 1", pair));
+        wait_quiet();
+      end
+    end
+    delay_min = 3;
+    delay_max = round_trip_limit;
+  endtask
+
   // COLLISIONS
   task automatic test_collisions();
     run_script("tests/cases/bench_collisions.txt");
     ordering_cases();
+    read_before_write_each_id();
 
     make_pool(6);
     rdata_mode = READY_BURSTS;
@@ -1486,6 +1526,60 @@
     check_all_registers();
   endtask
 
+  // CAPTURE IN TEST MODE
+  // With test_mode high and scan_en low every register takes clk_scan, and the resets go straight from
+  // their ports, so a capture edge with a port low clears its domain and one with the port high runs it.
+  // The bench runs this before power-on, with clk_scan driven one pulse at a time.
+  task automatic capture_pulse(real period, string step);
+    #(period / 2.0) clk_scan = 1;
+    #(period / 2.0) clk_scan = 0;
+    if (!rst_mc_n && (host_req_ready || host_wdata_ready))
+      fail($sformatf("capture %s: host_req_ready %b host_wdata_ready %b with rst_mc_n low", step, host_req_ready,
+                     host_wdata_ready));
+    if (!rst_dfi_n && (sch_dfi_phase || sch_wr_valid || sch_rd_cmd_valid))
+      fail($sformatf("capture %s: sch_dfi_phase %b sch_wr_valid %b sch_rd_cmd_valid %b with rst_dfi_n low", step,
+                     sch_dfi_phase, sch_wr_valid, sch_rd_cmd_valid));
+    if (!rst_cfg_n && (reg_cfg_phase || reg_ack))
+      fail($sformatf("capture %s: reg_cfg_phase %b reg_ack %b with rst_cfg_n low", step, reg_cfg_phase, reg_ack));
+  endtask
+
+  task automatic capture_resets(real period);
+    logic dfi_phase;
+    logic cfg_phase;
+    #1;
+    for (int n = 0; n < 3; n++)
+      capture_pulse(period, $sformatf("%0d in reset", n));
+
+    // every domain runs
+    rst_mc_n = 1;
+    rst_dfi_n = 1;
+    rst_cfg_n = 1;
+    for (int n = 0; n < 4; n++) begin
+      dfi_phase = sch_dfi_phase;
+      cfg_phase = reg_cfg_phase;
+      capture_pulse(period, $sformatf("%0d after release", n));
+      if (sch_dfi_phase === dfi_phase || reg_cfg_phase === cfg_phase)
+        fail($sformatf("capture %0d after release: sch_dfi_phase %b and reg_cfg_phase %b did not both toggle", n,
+                       sch_dfi_phase, reg_cfg_phase));
+    end
+    if (!host_req_ready || !host_wdata_ready)
+      fail("host readies low after four capture edges with every reset released");
+
+    // Each domain is cleared at the first edge. The third edge also fills the reset synchronizers with
+    // the asserted resets, so that power-on starts as from a functional reset.
+    rst_mc_n = 0;
+    rst_dfi_n = 0;
+    rst_cfg_n = 0;
+    for (int n = 0; n < 3; n++)
+      capture_pulse(period, $sformatf("%0d after assertion", n));
+
+    // back to clk_mc while both clocks are low
+    @(negedge clk_mc);
+    test_mode = 0;
+    @(posedge clk_mc);
+    note("capture in test mode checked before power-on");
+  endtask
+
   // RUN
   task automatic finish_run();
     readies_on();
@@ -1503,6 +1597,7 @@
     note($sformatf("reads passed by reads ready after them: %0d times by half-1 commands and %0d by returns, at most %0d and %0d times one read",
                    passes_total[HALF1_PICK], passes_total[RETURN_PICK], passes_max[HALF1_PICK],
                    passes_max[RETURN_PICK]));
+    note($sformatf("%0d half-1 commands checked against the start after the last one", half1_exact));
     if (slow_returns != 0)
       note($sformatf("%0d read returns took longer than 40 ns because of port contention", slow_returns));
     if (error_count == 0)
@@ -1523,6 +1618,7 @@
     trace = $test$plusargs("trace");
     random_start = $test$plusargs("random_start");
     random_state = {32'(seed) * 32'h9E37_79B9 + 32'h1, ~32'(seed)};
+    idle_state = 32'h2545_F491 ^ 32'(seed);
     for (int i = 0; i < 256; i++)
       tag_busy[i] = 0;
     for (int id = 0; id < 64; id++) begin
@@ -1541,7 +1637,8 @@
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     $display("test %s seed %0d clk_mc %0d ps", test_name, seed, period_ps);
     if (scan_ns > 0.0)
-      $display("clk_scan runs at %0.1f ns with test_mode low", scan_ns);
+      $display("clk_scan runs at %0.1f ns with test_mode low, after a capture check in test mode", scan_ns);
+    test_mode = scan_ns > 0.0;
 
     fork
       forever begin
@@ -1549,9 +1646,11 @@
         #((period_ps / 2) / 1000.0) clk_mc = 0;
       end
       // The scan clock is free-running and unrelated to clk_mc. Outside test mode it must change nothing.
-      if (scan_ns > 0.0)
+      if (scan_ns > 0.0) begin
+        wait (!test_mode);
         forever
           #(scan_ns / 2.0) clk_scan = !clk_scan;
+      end
       begin
         #0.1;
         check_start_state();
@@ -1567,6 +1666,8 @@
       end
     join_none
 
+    if (test_mode)
+      capture_resets(scan_ns);
     running = 1;
     power_on();
     case (test_name)

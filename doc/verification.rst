@@ -43,14 +43,15 @@ Testbench structure
 Clocks
 ~~~~~~
 
-``clk_mc`` is driven from ``+period_ns`` (0.909 ns by default). ``test_mode`` and ``scan_en`` stay 0, because scan is
-covered by the shift simulation. ``clk_scan`` stays low unless ``+scan_ns`` gives it a period, and then runs free and
-unrelated to clk_mc, which must change nothing while ``test_mode`` is 0. clk_dfi and clk_cfg are divided inside the
-block, so the bench keeps its own copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the
-scheduler does. The copy follows the specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg
-realigns to the phase of S+2 by stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is
-in reset loads clk_cfg directly. Every check of the scheduler and register ports runs on the edges of this copy, and
-two monitors tie the copy to the block:
+``clk_mc`` is driven from ``+period_ns`` (0.909 ns by default). ``scan_en`` stays 0, because scan is covered by the
+shift simulation, and ``test_mode`` is 0 outside the capture check below. ``clk_scan`` stays low unless ``+scan_ns``
+gives it a period. It then drives the capture check and afterwards runs free and unrelated to clk_mc, which must
+change nothing while ``test_mode`` is 0. clk_dfi and clk_cfg are divided inside the block, so the bench keeps its own
+copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the scheduler does. The copy follows the
+specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg realigns to the phase of S+2 by
+stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is in reset loads clk_cfg directly.
+Every check of the scheduler and register ports runs on the edges of this copy, and two monitors tie the copy to the
+block:
 
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` must toggle at every edge of their clock and never between edges, and every
   other clk_dfi and clk_cfg output must be stable between edges.
@@ -71,6 +72,17 @@ random. Power-on then holds all three resets for exactly the 64-cycle minimum of
 pulsed in cycle 12, and the bench fails the run unless at least a quarter of the 894 output bits read 1 before the
 first clock edge. Every output comes from a register, so these bits show the start state at the ports. Every run
 prints the count.
+
+Capture in test mode
+~~~~~~~~~~~~~~~~~~~~
+
+In the run with ``+scan_ns`` a capture check comes before power-on. ``test_mode`` is 1 from time 0 and ``scan_en``
+is 0, so every register takes clk_scan and the resets go straight from their ports. The bench gives single clk_scan
+pulses: three with all resets low, four with all released and three with all low again. After each pulse with the
+resets low, every domain must show its reset values (``host_req_ready``, ``host_wdata_ready``, ``sch_wr_valid``,
+``sch_rd_cmd_valid``, ``sch_dfi_phase``, ``reg_ack`` and ``reg_cfg_phase`` at 0). After each pulse with the resets
+released, both phase outputs must toggle, and the host readies must be high after the fourth. ``test_mode`` then
+returns to 0 while both clocks are low, and the normal power-on follows.
 
 Host driver
 ~~~~~~~~~~~
@@ -101,9 +113,11 @@ Register driver
 ~~~~~~~~~~~~~~~
 
 A request is raised on a clk_cfg edge, held until ``reg_ack``, kept through the ack cycle and dropped in the next
-cycle, with a gap of 0 to 2 cycles before the next request. The driver fails an ack without a request, an ack of two
-cycles, non-zero read data on a write ack, and a request without an ack after 64 clk_cfg cycles. Every read is
-checked against the register model.
+cycle, with a gap of 0 to 2 cycles before the next request. While ``reg_req`` is low the fields are random, and half of
+the time they name a write or read of a mapped register, which the block must ignore. That choice draws from a
+generator of its own, so the other random draws of a run are as they were. The driver fails an ack without
+a request, an ack of two cycles, non-zero read data on a write ack, and a request without an ack after 64 clk_cfg
+cycles. Every read is checked against the register model.
 
 How the scoreboard decides
 --------------------------
@@ -139,7 +153,11 @@ How the scoreboard decides
        distance ``(its id - passing id) mod 32`` must fall with every pass and never be 0, so no read passes it twice
        and at most 31 pass it. A return is matched to its read by pair, and while another read of the pair is out the
        reads of that pair leave the list. Reads that ``rst_mc_n`` dropped are not listed, and the list is emptied at
-       ``rst_mc_n`` and ``rst_dfi_n``, after which replays go first.
+       ``rst_mc_n`` and ``rst_dfi_n``, after which replays go first. Half-1 commands are also held to their start:
+       the search begins at the id after the last half-1 command, so no read listed before the taken one may lie
+       between that start and the taken id. The start is known only from the command of a listed read. Any other
+       half-1 command (one issued again after ``rst_dfi_n``, one picked before a reset, or one of a dropped read)
+       leaves it unknown until the next.
    * - Latency
      - Write: clk_mc cycles from the edge of a pair's last flit (request already taken) to the edge after which its
        first access shows. Second fetch: clk_dfi cycles from the edge that returns a plain half 0 to the edge after
@@ -161,7 +179,7 @@ How the scoreboard decides
      - Writes in flight become orphans: their accesses may still arrive, in order, or never. Once the block is idle
        the pairs take what reached the scheduler, which must rebuild from halves that were written, and every pool
        pair is read back. Commands that the clk_dfi side sends for dropped reads are accepted, and their ids may not
-       be reused until their data returns.
+       be reused until their data returns. Traffic leaves the pairs of dropped reads alone until then.
 
 Runs
 ----
@@ -194,9 +212,11 @@ so the two implementations of the format are kept in step.
      -
    * - ``+test=collisions +seed=2``
      - The cases of ``bench_collisions.txt``, the eight cases of the protocol models (``tests/cases/ordering_*.txt``),
-       a half-0 command left unanswered while 40 reads queue behind it and then issued again after ``rst_dfi_n``,
-       random traffic on six pairs under bursty readies with returns for idle ids, and 12 returns for ids with no
-       command while idle.
+       a half-0 command left unanswered while 40 reads queue behind it and then issued again after ``rst_dfi_n``. A
+       read and then a plain write of one pair, with the read in each of the 32 entries in turn, once for a pair and
+       once for its complement, where the scheduler must not see the write before the read's half-1 command. Random
+       traffic on six pairs under bursty readies with returns for idle ids, and 12 returns for ids with no command
+       while idle.
      - R1, R4, R6, S1, S2, S4
    * - ``+test=forwarding +seed=4``
      - Return queue full under a credit stall, two reads hitting one slot, the slot's write accepted and 72 writes to
@@ -205,11 +225,12 @@ so the two implementations of the format are kept in step.
        ready rises, so every slot forwards and must be free again for the next round.
      - R2, S1
    * - ``+test=ready +seed=5 +scan_ns=10``
-     - Mixed traffic on 24 pairs under six sets of patterns at ``host_rdata_ready``, ``sch_wr_ready`` and
-       ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle pulses, bursts, and mixtures. ``clk_scan`` runs
-       at 100 MHz throughout with ``test_mode`` at 0. Then reads ready together: 400 reads of fresh pairs, 80% plain,
-       under a bursty ``sch_rd_cmd_ready`` with scheduler delays of 8 to 22 cycles, and 300 reads, half plain, under a
-       bursty ``host_rdata_ready``. The run fails unless some read is passed three times in each part of the check.
+     - The capture check in test mode before power-on. Mixed traffic on 24 pairs under six sets of patterns at
+       ``host_rdata_ready``, ``sch_wr_ready`` and ``sch_rd_cmd_ready``: random, single-cycle drops, single-cycle
+       pulses, bursts, and mixtures. ``clk_scan`` runs at 100 MHz throughout with ``test_mode`` at 0. Then reads
+       ready together: 400 reads of fresh pairs, 80% plain, under a bursty ``sch_rd_cmd_ready`` with scheduler delays
+       of 8 to 22 cycles, and 300 reads, half plain, under a bursty ``host_rdata_ready``. The run fails unless some
+       read is passed three times in each part of the check.
      - R3
    * - ``+test=reset_mc +seed=6 +random_start +verilator+rand+reset+2 +verilator+seed+6``
      - From a random start. ``rst_mc_n`` alone for 8 cycles in mid-traffic at each of the four clk_mc phases of a
@@ -274,15 +295,19 @@ four flits, a held answer), so they are tasks in ``tb/lpc_tb_tests.svh``, one fo
 Results
 -------
 
-All twelve runs pass on the RTL of this tree in the sign-off bench check, in 1.7 s together (0.03 to 0.35 s a run).
+All twelve runs pass on the RTL of this tree in the sign-off bench check, in 2.6 s together (0.05 to 0.88 s a run).
 Run straight from the same build, each of the twelve tests also passes with seeds 1 to 12 from a zero start, and the
-four reset tests with seeds 1 to 12 from random starts (simulator seeds 21 to 32). The four reset runs of the list
-start from random states with seeds 6 to 9, which set 429 to 450 of the 894 output bits before the first edge. The
-other eight runs start from zeros on the RTL.
+four reset tests with seeds 1 to 12 from random starts (simulator seeds 21 to 32). With the tests of the second
+mutant draw, ``collisions``, ``ready``, ``reset_mc``, ``reset_dfi``, ``reset_all`` and ``registers`` also passed with
+seeds 13 to 40 from a zero start, and the three reset tests among them with seeds 13 to 40 from random starts
+(simulator seeds 33 to 60). The four reset runs of the list start from random states with seeds 6 to 9, which set
+429 to 450 of the 894 output bits before the first edge. The other eight runs start from zeros on the RTL.
 
 At gate level the sign-off gatesim check runs every run on the synthesized and the final netlist from three random
 starts and from all ones, and its start options come after the plusargs, so they replace those of the reset runs.
-In sign-off run r09 all 24 passed, each from three random starts and from all ones, on this bench.
+In sign-off run r09 all 24 passed, each from three random starts and from all ones, on the bench as it was before the
+tests of the second mutant draw. The gate-level runs of the present bench, among them the capture check in test mode,
+have not been made.
 
 Coverage and mutants come from the sign-off command over all twelve runs (``signoff run --only
 design,bench,coverage,mutants`` on this tree).
@@ -392,12 +417,38 @@ its counter reference changes:
    * - ``rst_cfg_n`` alone with all counters at or near the limit and traffic running, in each clk_cfg phase
      - ``test=reset_cfg``
 
-On the patched RTL all twelve runs pass in 2.4 s together, and ``test=registers`` grew from 7,203 to 41,627 cycles.
-Coverage is 769 of 769 lines and 390 of 390 branches, and the mutant draw of sign-off catches 30 of 30 and 20 of 20
-in control logic. A second draw (``--seed 2``) caught 26 of 30 and 20 of 20. Its four survivors lie in 1.0 logic
-(the SRAM clock pin of ``lpc_sram_64x256``, the test bypass, one address bit of a read-sequencer entry and one bit of
-``second_start``), and no test was added for them. Sign-off's ``gatesim`` runs the same bench on the resynthesized
-netlist and on the ECO's final netlist.
+On the patched RTL all twelve runs pass in 2.4 s together, and 2.9 s with the tests of the second draw below (in
+``make eco-bench``). ``test=registers`` grew from 7,203 to 41,627 cycles. Coverage is 769 of 769 lines and 390 of 390
+branches, and the mutant draw of sign-off catches 30 of 30 and 20 of 20 in control logic. Sign-off's ``gatesim`` runs
+the same bench on the resynthesized netlist and on the ECO's final netlist.
+
+A second draw (``--seed 2``) on the RTL of release 1.0 (``signoff run signoff/lpc.toml --only mutants --seed 2``)
+caught 26 of 30 and 19 of 20 on the bench before the tests of this change. Four survivors came from the draw over
+all modules and one from the draw in control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Survivor
+     - Caught by
+   * - ``lpc_sram_64x256.sv`` line 11: clock pin of the macro of return queue bank 1 inverted
+     - No run (see below)
+   * - ``lpc_test_bypass.sv`` line 16: test input of the clk_cfg reset bypass inverted
+     - The capture check in test mode, ``test=ready``
+   * - ``lpc_read_seq.sv`` line 404: bit 12 of the pair address of entry 19 inverted
+     - A read and then a plain write of one pair in each entry, ``test=collisions``
+   * - ``lpc_read_seq.sv`` line 219: bit 1 of the next ``second_start`` stuck at 0
+     - The start of the half-1 search, ``test=ready``
+   * - ``lpc_regs.sv`` line 105: ``serve`` stuck at 1 in the write enable of ENCODING_ENABLE (control logic)
+     - Mapped addresses in the register fields while ``reg_req`` is low, ``test=latency`` first
+
+The inverted clock pin stays a survivor. The bank's inputs come from clk_mc registers and hold through the whole
+cycle, and a bank is read again only after its last flit has been taken, so sampling at the falling edge changes no
+port in a zero-delay simulation. Sign-off does not set it aside, because its analysis covers idle pins, unused reads
+and inverted address bits, not a clock pin. The seed-2 draw on the tests of this change catches 29 of 30 and 20 of 20
+in control logic, and the default draw on the same tests 30 of 30 and 20 of 20. The new tests are also in the 1.1
+bench, since ``eco/lpc_tb.patch`` carries them unchanged.
 
 Seven hand-made bad variants of the RTL patch stand in ``tests/cases/eco_bad_*.patch``, each to be applied in place
 of ``eco/lpc_regs.patch``. Each was run with ``make eco-bench`` in a scratch copy and fails:
@@ -429,11 +480,111 @@ Not checked in the 1.1 bench:
   passes ``test=registers`` and fails only ``test=reset_cfg``, where all ones plus the events wraps.
 - A run stops at 20 errors, so a variant caught early does not reach the later sections.
 - Misaligned counter addresses.
+- A quiet read of WRITE_PAIRS after the full-rate run is expected to be exact, although a load under traffic leaves
+  the events of its window uncertain. In a trial of this change whose random draws had moved the traffic,
+  ``test=registers`` failed there with "counter at 00000010 read when quiet, but the bench expects fffffff6 to
+  fffffffc". The present draws pass.
+
+Release 1.2 bench
+-----------------
+
+The bench of release 1.2 is the 1.1 bench with ``eco/1.2/lpc_tb.patch`` applied on top, in the copy that ``make
+metal-src`` writes. It was written from the register port section of the interface note, without the RTL. It keeps
+the twelve runs, expects ID 0x4C50_0320, and adds a reference of STATUS.COUNTER_SATURATED that is updated at every
+clk_cfg edge from the counter reference and from what the bench writes and reads:
+
+- The bit may be 1 once the upper bound of any counter has reached 0xFFFF_FFFF since the bit was last written with 1
+  or reset.
+- It must be 1 for every request raised from the edge at which a counter surely holds the limit (lower bound at the
+  limit, load window closed) while no write or COUNTER_CLEAR that could load it waits for its ack. A load of
+  0xFFFF_FFFF, a counter read of 0xFFFF_FFFF and a STATUS read of 1 make it 1 for every later request.
+- A write of 1 to bit 1 drops both and takes them again from the counters. Counter loads and COUNTER_CLEAR leave the
+  bit, and ``rst_cfg_n`` clears it.
+- Every STATUS read is checked against it, bits 31:2 must read 0, and bit 0 keeps its 1.1 rule. The directed checks
+  below also compare STATUS with a fixed value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Run
+   * - ID value 0x4C50_0320, on every full register sweep
+     - every run
+   * - Each of the eleven counters loaded with 0xFFFF_FFFF: the next request reads bit 1 set, a write of 0x2 while
+       the counter holds the limit reads 1 again, a load below the limit keeps the bit until 0x2 is written, and a load
+       of the limit followed at once by a load below it or by COUNTER_CLEAR leaves the bit set until 0x2 is written
+     - ``test=registers``
+   * - Each of the eleven counters counted by events from two below the limit: bit 1 clear at one below, set at the
+       limit, set again after a write of 0x2, clear after a load of 0 and a write of 0x2
+     - ``test=registers``
+   * - A STATUS read taken at the first clk_cfg edge at least four clk_cfg cycles after the host request that brings
+       WRITE_PAIRS or READ_PAIRS to the limit, with that request in each of the four clk_mc phases, reads bit 1 set
+     - ``test=registers``
+   * - Write and COUNTER_CLEAR in the cycle in which the counter first holds the limit (sweep below), and a load of
+       another counter at the same steps
+     - ``test=registers``
+   * - Both bits set, STATUS written with 0x0, bits 31:2, 0x1, 0x2, 0x3 and all ones, with and without a counter at
+       the limit (DIV_SYNC_ERROR from an out-of-phase ``div_sync``)
+     - ``test=registers``
+   * - Random loads near the limit, COUNTER_CLEAR, writes of 0x2 and reads of STATUS and the counters under traffic
+     - ``test=registers``
+   * - ``rst_cfg_n`` at the minimum length with traffic running and counters at the limit, at four clk_mc phases,
+       twice with the port idle and twice with a read waiting for its ack. The request queued before the release is raised at the first
+       clk_cfg edge after it, and STATUS reads 0
+     - ``test=reset_cfg``
+   * - ``rst_cfg_n`` at the minimum length at rest with one counter at the limit and the port idle. The first request
+       after the release (STATUS or the counter) and the second both read 0
+     - ``test=reset_cfg``
+
+The sweep finds the cycle of the write through the ports, although the specification gives only a largest counting
+delay. The counter is loaded one below the limit and bit 1 is cleared. A write (of 0x100 to 0x10FF) or COUNTER_CLEAR
+is raised at a fixed clk_cfg edge, and one host request that counts on the counter is taken at a clk_mc edge from 16
+cycles before that edge to 15 after. Each step ends in one of three outcomes: the written value with bit 1 set (the
+counter held the limit in a cycle without the write), the written value with bit 1 clear (it first held the limit in
+the write's cycle, or the event fell in that cycle and was lost), or the written value plus one with bit 1 clear. In
+each of the four clk_mc phases the steps must run set, clear, counted, with exactly two clear steps, which are the two
+clk_cfg cycles that the specification names. On the patched RTL both sweeps give the same 32 steps::
+
+    SSSSSSSSSSSSSSSCCCCCCCCNNNNNNNNN
+
+that is, set when the host request is taken 16 to 2 clk_mc cycles before the register request is raised, clear from
+1 before to 6 after, and counted from 7 after. A load of another counter at the same steps leaves bit 1 set at every
+step.
+
+A register request that waits for its ack when ``rst_cfg_n`` is asserted is dropped by the driver if the ack is still
+missing at E4, and one acked between the assertion and E4 is not checked, because the reference already holds the reset
+values. In ``test=reset_cfg`` two resets meet a waiting read, and both reads were acked before E4.
+
+On the patched RTL all twelve runs pass in 4.8 s together (``make metal-bench``), with ``test=registers`` at 74,138
+cycles and ``test=reset_cfg`` at 11,562. Coverage is 779 of 779 lines and 394 of 394 branches, and the mutant draw of
+sign-off catches 30 of 30 and 20 of 20 in control logic. One mutant of an earlier draft of this bench survived (bit 1
+of the STATUS write data stuck at 1 in the clear of bit 1), and the writes of 0x0, bits 31:2 and 0x1 with no counter
+at the limit were added for it.
+
+A second draw (``--seed 2``) caught 29 of 30 and 20 of 20. Its survivor lies in 1.0 logic (the clock pin of a
+return-queue SRAM), and no test was added for it.
+
+On the 1.1 RTL (``eco/lpc_regs.patch``, ``eco/lpc_tb.patch`` and this patch in a scratch copy) all twelve runs fail
+on the ID. With the bench's ID set back to 0x4C50_0220 there, ``test=registers`` and ``test=reset_cfg`` fail
+(COUNTER_SATURATED reads 0 where a counter held the limit) and the other ten pass.
+
+Not checked in the 1.2 bench:
+
+- The sweep covers WRITE_PAIRS and READ_PAIRS only. The other nine counters reach the limit by events at rest, one
+  event at a time, so a write in their first cycle at the limit is not hit.
+- That the bit is not set early. The bench holds the bit to the latest times that the specification gives.
+- The sweep's count of two clear steps in each phase assumes that an idle block counts a host request with the same
+  delay at every step.
+- A counter read as the first request after ``rst_cfg_n`` with traffic running is held to the counter reference, not
+  to 0, because events after the release may be counted before the read is taken.
 
 Not checked
 -----------
 
-- Scan: ``test_mode`` stays 0. The shift simulation covers the chains.
+- Scan: ``scan_en`` stays 0, and ``test_mode`` is 1 only in the capture check, without traffic. The shift simulation
+  covers the chains.
+- The clock pin of an SRAM macro. A macro clocked on the falling edge passes every run.
 - Unknown values: the simulator has two states. The four-state reset simulation covers control outputs after reset.
 - Clock timing below a clk_mc period: edges are checked at clk_mc resolution only.
 - That ``host_req_ready`` depends only on the request buffer, and never on the request shown.
@@ -446,3 +597,7 @@ Not checked
 - Resets shorter than the minimum lengths, and a second ``div_sync`` pulse within a realigning cycle.
 - The power-on case with ``div_sync`` pulsed before the synchronizers have flushed (fewer than 12 cycles into reset).
 - A random start for the eight runs other than the reset runs, on the RTL. Only gatesim runs them from random states.
+- A new read, right after ``rst_mc_n``, of a pair whose dropped read still has its command in the clk_dfi port or skid.
+  The bench cannot tell the two half-0 commands apart. In a trial of this change whose random draws had moved the
+  traffic, ``test=reset_mc`` with seed 11 from a random start failed on it with "half 0 command ... whose half 1 is
+  due", so traffic now leaves such pairs alone.

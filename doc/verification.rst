@@ -601,3 +601,30 @@ Not checked
   The bench cannot tell the two half-0 commands apart. In a trial of this change whose random draws had moved the
   traffic, ``test=reset_mc`` with seed 11 from a random start failed on it with "half 0 command ... whose half 1 is
   due", so traffic now leaves such pairs alone.
+
+Six hand-made bad variants of the 1.2 RTL patch stand in ``tests/cases/metal_bad_*.patch``, each to be applied in place
+of ``eco/1.2/lpc_regs.patch``. Each was run with ``make metal-bench`` in a scratch clone and fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing runs
+   * - ``limit_while_cleared``: a counter at the limit sets the bit in the cycle of its own write or COUNTER_CLEAR
+     - ``registers`` (the sweep)
+   * - ``no_reset``: ``rst_cfg_n`` leaves the bit
+     - ``reset_cfg``
+   * - ``id``: the revision stays 0x02
+     - all twelve
+   * - ``bit_position``: the bit reads in position 2
+     - ``reset_cfg``, ``registers``
+   * - ``clear_by_bit0``: a 1 in bit 0 clears bit 1
+     - ``registers``
+   * - ``not_sticky``: the bit follows the counters and is never held
+     - ``registers``
+
+A seventh variant, with the clear of a write of 1 winning over the set in the same cycle, passes the bench and is not
+kept. It cannot be seen at the port: the port takes one request at a time and the next request is taken three clk_cfg
+cycles after the write at the earliest, by when a counter that still holds the limit has set the bit again. The
+priority that the specification gives is held only by sign-off's ``equiv`` and ``rtl`` checks, which compare the
+sticky flop's next state with the RTL's.

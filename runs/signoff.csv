@@ -33,3 +33,20 @@ lpc-eco,setup_slack_ns,0.048638
 lpc-eco,synth_cells,68412
 lpc-eco,timed_endpoints,108521
 lpc-eco,wire_length_um,1.29705e+06
+lpc-metal,bench_read_cycles_per_pair,4
+lpc-metal,bench_second_fetch_cycles,2
+lpc-metal,bench_write_cycles_per_pair,4
+lpc-metal,bench_write_latency_cycles,7
+lpc-metal,cell_area_um2,14559.5
+lpc-metal,core_area_um2,87488.7
+lpc-metal,die_area_um2,90000
+lpc-metal,excepted_endpoints,34
+lpc-metal,exceptions,11
+lpc-metal,hold_slack_ns,0.007409
+lpc-metal,max_delays_ns,6.363
+lpc-metal,period_ns,0.909
+lpc-metal,power_mw,142.474
+lpc-metal,setup_slack_ns,0.04864
+lpc-metal,synth_cells,68497
+lpc-metal,timed_endpoints,108526
+lpc-metal,wire_length_um,1.30032e+06

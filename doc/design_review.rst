@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by reading alone, in passes that each hunted one
 kind of failure: ordinary operation, then limits, errors and mode changes, then budgets. A second reading of the plan
 later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`` added cases T1 to T8, and a
-reading of the release 1.1 plan added cases E1 to E4. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 as built added E5 to E7, and a
+reading of the release 1.2 plan added cases M1 to M3. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -192,3 +193,46 @@ named by their plusargs (Verification).
      - Every net with a wire or via on M1, V1 or M2 over a new cell is routed again with the nets whose pins
        changed, and counted in the ECO log
      - Sign-off ``routing``, ``drc`` and ``lvs`` of lpc-eco; its goal on nets rerouted (r12: 3,811 of at most 5,000)
+   * - E5
+     - low
+     - A second mutant draw (``--seed 2``) of the 1.0 RTL leaves four survivors, so the bench misses behaviour that
+       one draw happens to reach
+     - Each survivor gets a test in ``tb/`` or is set aside by sign-off's own analysis; the 1.1 and 1.2 bench patches
+       still apply
+     - Both draws of ``mutants`` on ``lpc`` (Verification)
+   * - E6
+     - low
+     - lpc-eco's frozen exception ``u_regs.wdata_q*`` also matches 1.0's flops of bits 6:0, so a change to them
+       would pass
+     - The exception names the 25 added flops, bits 7 to 31, one by one
+     - ``frozen`` of lpc-eco: 197 listed changes, none unmatched
+   * - E7
+     - low
+     - A spare used by 1.2 in the band 24.6 um from a cluster would mean a long wire
+     - The ECO note states where the used spares lie
+     - Release 1.2 note, Spare budget: none lies in the band
+   * - M1
+     - high
+     - A counter that reaches the limit in the cycle in which it is cleared or written sets STATUS[1] under "holds the
+       limit", but 1.1's ``high_n`` is forced high by the clear, so a build from it and equivalence with the RTL
+       disagree; a build from the raw counter bits needs about 330 spare gates
+     - The bit is set by a counter that holds 0xFFFF_FFFF and is not written, cleared or reset in that cycle. Each
+       counter's term comes from ``high_n`` and counter_q[2:0], and the patch is counted by spare kind before routing
+     - Bench runs ``test=registers`` and ``test=reset_cfg`` of the 1.2 bench; ``equiv`` and ``rtl`` of lpc-metal; the
+       budget table of the ECO note
+   * - M2
+     - high
+     - The frozen base-layer check and the mask list compare 1.2 with the 1.1 that the same run rebuilds, so a change
+       in how 1.1 is built passes both while the new metal meets base layers that held wafers lack
+     - A committed digest of 1.1's placement, orientation and masters, fill included; the 1.2 build stops if the
+       rebuilt 1.1 differs, and the mask list compares against that 1.1
+     - ``make metal-digest`` in ``make signoff``; ``make metal-check-demos`` fails the digest on 1.1's DEF with
+       one cell moved by a site
+   * - M3
+     - medium
+     - The spare flop on a clock-gated clk_cfg leaf misses rst_cfg_n with the port idle and a W1C decoded in the
+       cycle after a request
+     - The new sink joins a clk_cfg leaf with no clock gate up to the clk_cfg root, found by tracing the tree; in
+       this layout no leaf is gated
+     - Bench run ``test=reset_cfg`` of the 1.2 bench (rst_cfg_n alone, saturated counter, port idle) on the final
+       netlist by ``gatesim``; the clock reports of 1.2 name the sink's leaf

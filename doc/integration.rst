@@ -27,6 +27,57 @@ and nothing else: the outline, pins and their order, supply straps and clock tre
   and are on no scan chain.
 - Scan: the chains keep their ports and hold 1,231 to 1,244 flops. The shift order of chains 12 and 15 changes.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a metal-only ECO (Release 1.2: metal-only ECO). Wafers that carry 1.1's base layers
+take it with eight new masks: V1, M2, V2, M3, V3, M4, V4 and M5. For the chip it changes the following, and nothing
+else: the outline, pins and their order, supply straps, M6 to M9 and the clock tree but for one sink are held by
+sign-off's frozen check.
+
+- Register port: STATUS bit 1, COUNTER_SATURATED, is set while a counter holds 0xFFFF_FFFF and cleared by writing 1,
+  and ID reads 0x4C50_0320 (Interface, Register port). Software can poll STATUS instead of the eleven counters.
+- Views: ``views/1.2/`` holds the LEF, Liberty at SS and FF and both modes' SDC, and ``make metal-views`` writes them
+  with GDS, netlist and SPEF into ``build/lpc_metal/views``. The LEF has the same pins and shapes as 1.1's, with the
+  supply pins listed first, since the final database is read from the DEF.
+- Scan: chain 15 gains the spare flop that holds the bit and now has 1,245 flops. The chains hold 1,231 to 1,245.
+- Spare cells: 58 cells of 12 clusters south of the register port are used. 877 stay free, by 100 um square of the
+  die (x, y from the lower left corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square (um)
+     - Clusters
+     - Free cells
+   * - x 0 to 100, y 0 to 100
+     - 11
+     - 105
+   * - x 0 to 100, y 100 to 200
+     - 18
+     - 169
+   * - x 0 to 100, y 200 to 300
+     - 7
+     - 58
+   * - x 100 to 200, y 0 to 100
+     - 18
+     - 125
+   * - x 100 to 200, y 100 to 200
+     - 15
+     - 153
+   * - x 100 to 200, y 200 to 300
+     - 7
+     - 77
+   * - x 200 to 300, y 0 to 100
+     - 9
+     - 79
+   * - x 200 to 300, y 100 to 200
+     - 11
+     - 111
+
+Within 89.9 um of the patch's centre, where 1.2 took its spares, 8 NOR2, 7 OAI21 and 9 AOI21 stay free, so a further
+change at the register port of the size of 1.2 would need clusters further away.
+
 Views
 -----
 

@@ -176,8 +176,9 @@ METAL_REPORT_MAKE = $(MAKE) --no-print-directory ECO_VIEWS_MAKE=1 FLOW_DIR=$(MET
   REPORT_DIR=$(METAL_REPORT_DIR) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) SYNTH_DIR=$(METAL_SYNTH_DIR) \
   RTL_FILES="$(METAL_RTL_FILES)" START_FLOORPLAN_DEF=$(FLOW_DIR)/floorplan.def SCAN_NETLIST=$(METAL_VIEWS)/lpc.v \
   SCAN_WORK=$(METAL_ROOT)/scan/shift CHECK_DIR=$(METAL_ROOT)/checks CLOCK_NAMED_SINKS="$(METAL_NEW_SINK)" \
-  $(METAL_OLD_FILES)
-METAL_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(METAL_REPORT_DIR)/%) metal-digest metal-mask-list
+  PATCH_NETS=$(METAL_FLOW)/metal_nets.txt $(METAL_OLD_FILES)
+METAL_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(METAL_REPORT_DIR)/%) $(METAL_REPORT_DIR)/patch_SS.txt \
+  $(METAL_REPORT_DIR)/patch_FF.txt metal-digest metal-mask-list
 
 .PHONY: metal-signoff-run metal-reports
 metal-signoff-run: metal-synth metal-views

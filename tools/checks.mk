@@ -111,6 +111,15 @@ $(REPORT_DIR)/clock_shift_%.txt: $(FINAL_DEF) scripts/clock_report.tcl constrain
 	  status=$$?; if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_shift_$*.log; fi; \
 	  test $$status -eq 0 && mv -f $@.new $@
 
+# Timing, slew and load of the nets that a metal-only patch added or joined.
+$(REPORT_DIR)/patch_%.txt: $(FINAL_DEF) scripts/patch_report.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	test -n "$(PATCH_NETS)"
+	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) CORNER=$* REPORT=$@.new \
+	  NETS=$(PATCH_NETS) $(CHECK_LAYOUT) scripts/patch_report.tcl > $(REPORT_DIR)/patch_$*.log 2>&1; status=$$?; \
+	  if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/patch_$*.log; fi; \
+	  test $$status -eq 0 && mv -f $@.new $@
+
 # CLOCK SLEW OF THE ROUTED DESIGN
 # Each corner and mode gets a session of its own, because with two modes read into one session the queries of
 # either mode saw the clocks of the second. The check is seen to fail with the tight limit of

@@ -71,8 +71,9 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off the three releases: the sign-off runs of 1.0, 1.1 and 1.2 side by side, then the
-# project's reports on the databases of 1.1 and 1.2. make signoff-1.0 repeats release 1.0's run r10.
+# make signoff signs off the three releases: the sign-off runs of 1.0, 1.1 and 1.2, then the project's reports on
+# the databases of 1.1 and 1.2. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block
+# holds up to 14 GB, and three side by side ran out of memory in r14, so at most two run at once.
 signoff: route eco-views eco-synth metal-views metal-synth
 	$(call run_steps,signoff-all eco-reports metal-reports)
 
@@ -80,7 +81,7 @@ signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-all:
-	$(MAKE) --no-print-directory -j 3 signoff-run eco-signoff-run metal-signoff-run
+	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run metal-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views

@@ -195,11 +195,12 @@ named by their plusargs (Verification).
      - Sign-off ``routing``, ``drc`` and ``lvs`` of lpc-eco; its goal on nets rerouted (r12: 3,811 of at most 5,000)
    * - E5
      - low
-     - A second mutant draw (``--seed 2``) of the 1.0 RTL leaves four survivors, so the bench misses behaviour that
-       one draw happens to reach
+     - A second mutant draw (``--seed 2``) of the 1.0 RTL leaves five survivors (26 of 30 and 19 of 20), so the
+       bench misses behaviour that one draw happens to reach
      - Each survivor gets a test in ``tb/`` or is set aside by sign-off's own analysis; the 1.1 and 1.2 bench patches
-       still apply
-     - Both draws of ``mutants`` on ``lpc`` (Verification)
+       still apply. Four got tests; the clock pin of a return-queue SRAM cannot be seen at the ports in zero-delay
+       simulation and sign-off does not set it aside, so it stays a survivor
+     - Both draws of ``mutants`` on ``lpc``: 30 of 30 and 20 of 20, and 29 of 30 and 20 of 20 (Verification)
    * - E6
      - low
      - lpc-eco's frozen exception ``u_regs.wdata_q*`` also matches 1.0's flops of bits 6:0, so a change to them

@@ -194,3 +194,58 @@ outputs, the tie nets of the 12 clusters and a constant-1 net in each, 53 nets o
 ``high_n``, 33 counter bits, the read and write selects, four address bits, a write data bit, the reset and
 ``reg_rdata[1]``'s former D), the two nets around ``reg_rdata[8]``'s D, the clock leaf, the scan enable net and the
 chain's source net. Every other net is held, so the bound leaves room for two more clusters only.
+
+Figures
+-------
+
+Run r13 (``runs/r13_record_metal.rst``) ran sign-off of ``lpc-metal`` on the layout that ``make`` builds, and run r14
+(``runs/r14_release_metal.rst``) rebuilt all three releases from a clean checkout of ``570b1c5``. The ECO stage's
+figures are the same in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Patch
+     - 46 gates on 58 spare cells (12 of them for the constant 1) in 12 clusters, within 89.9 um of the patch's centre
+   * - Nets routed
+     - 128, on M2 to M5, in the scratch session with 99,389 nets held; the router left no violation
+   * - check_wiring, the router's DRC and antennas on the final database
+     - 0 faults, 0 violations, 0 nets
+   * - Cells added, removed, resized, moved (sign-off ``goals``)
+     - 0, 0, 0, 0; nets rerouted 128 of at most 132
+   * - Frozen against 1.1 (sign-off ``frozen``)
+     - no change to ports, pins, their order, the outline, the base layers or V5 to Pad; the clock tree changes at
+       ``spare_5_1_flop_1`` alone
+   * - Masks that differ from 1.1's GDS
+     - V1, M2, V2, M3, V3, M4, V4, M5 (``doc/reports/masks_1.2.txt``)
+   * - Flow timing (4 scenes, extracted)
+     - setup 37.4 ps at SS and 248.5 ps at FF, hold 23.6 ps at SS and 7.1 ps at FF, as in 1.1
+   * - Sign-off timing
+     - setup +48.6 ps at SS and hold +7.4 ps at FF, both at macro pins (estimates), as in 1.1
+
+The new paths, from the patch reports (``make metal-reports``, steps ``patch_SS.txt`` and ``patch_FF.txt``, run on
+this layout in the working tree of ``02dcc08`` with the flow's own extraction), over the 128 nets of the patch in
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Worst setup slack through the patch
+     - +2,578.2 ps, reset flop to the sticky flop's D
+     - +3,027.0 ps, same path
+   * - Worst hold slack through the patch
+     - +58.3 ps, the shift path from ``counter_q[0][2]`` to ``counter_q[0][1]``, whose QN net the patch taps
+     - +24.9 ps, same path
+   * - Largest slew on a patch pin (limit 320 ps)
+     - 253.2 ps at ``spare_10_0_oai21/A2``, counter 3's bit 1 on a 70 um wire
+     - 134.7 ps, same pin
+   * - Largest load on a patch net
+     - 64.5 fF on the scan enable net ``net12709``
+     - 71.9 fF, same net
+
+No pin of the patch is over a slew or capacitance limit, so no spare buffer was needed for repair.

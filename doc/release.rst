@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``lpc`` is commit ``570b1c5``. It is release 1.1 with STATUS bit 1, COUNTER_SATURATED, and ID
+0x4C50_0320 (Interface, Register port), made as a metal-only ECO on 1.1's routed database (Release 1.2: metal-only
+ECO): 46 gates from the spare cells of 12 clusters and 128 nets routed on M2 to M5, with no cell added, removed,
+moved or resized. Wafers that carry 1.1's base layers take it with eight new masks, V1, M2, V2, M3, V3, M4, V4 and
+M5 (``doc/reports/masks_1.2.txt``). ``rtl/`` and ``tb/`` are 1.0's, ``eco/`` holds 1.1's patches, and 1.2's RTL and
+bench changes are the patches in ``eco/1.2``.
+
+Run r13, the sign-off of ``lpc-metal`` with ``--record`` on ``a6acc68``, ended SIGNOFF PASS and wrote the record of
+``lpc-metal``. Run r14, ``make signoff`` on a clean checkout of ``570b1c5`` under the release bars, ended SIGNOFF
+PASS for ``lpc`` (30 checks), and every project report passed (13 of 13 on 1.1's database, 15 of 15 on 1.2's, the
+digest and the mask list among them). Its runs of ``lpc-eco`` and ``lpc-metal`` ran out of memory beside the third
+and were repeated in the same checkout, two at a time, ending SIGNOFF PASS for both (31 checks each, frozen, rebuilt,
+goals and record among them). ``c13f0d8`` makes ``make signoff`` run two at a time. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - RTL and bench change
+     - ``eco/1.2/lpc_regs.patch``, ``eco/1.2/lpc_tb.patch``, ``eco/1.2/design.json``
+     - Applied after 1.1's patches by ``make metal-src`` to a copy in ``build/lpc_metal/src``
+   * - Base of 1.1
+     - ``eco/1.2/release_1.1.digest``
+     - 1.1's placement, checked before the ECO by ``make metal-digest``
+   * - ECO
+     - ``flow/metal_eco.tcl``, ``flow/metal_route.tcl``, ``scripts/def_splice.py``, ``flow/metal_finish.tcl``
+     - Runs on 1.1's final database
+   * - Sign-off configuration
+     - ``signoff/lpc_metal.toml``
+     - The locked limits of ``lpc``, a frozen table against 1.1's final layout with the base layers and V5 to M9
+       held, goals on the change's size
+   * - Released views
+     - ``views/1.2/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make metal-release``; ``lpc-metal``'s ``rebuilt`` check holds them equal to the rebuilt views
+   * - Built, not committed
+     - ``build/lpc_metal/views/lpc.gds``, ``lpc.v``, ``lpc.spef``; ``build/lpc_metal/flow/reports/masks.txt``
+     - GDS, netlist, SPEF of the ECO's layout, and the mask list
+   * - Reports
+     - ``doc/reports/masks_1.2.txt``, ``clock_SS_1.2.txt``, ``clock_FF_1.2.txt``, ``clock_shift_1.2.txt``,
+       ``clock_slew_1.2.txt``, ``path_groups_1.2.txt``, ``signoff_r14.txt``
+     - Excerpts of r14
+
 Release 1.1
 -----------
 
@@ -43,8 +90,77 @@ on the ECO's database passed (13 of 13). ``signoff/pending`` is empty.
        ``path_groups_1.1.txt``, ``signoff_r12.txt``
      - Excerpts of r12
 
-The README gives 1.1's targets table. 1.0's views, record and make targets stay as they were, and ``make
-signoff-1.0`` repeats release 1.0's run.
+1.0's views, record and make targets stay as they were, and ``make signoff-1.0`` repeats release 1.0's run.
+
+Results
+~~~~~~~
+
+The figures come from run r12 (``runs/r12_release_eco.rst``, ``doc/reports/signoff_r12.txt``): ``make signoff`` on
+a clean checkout of ``792f45a``, which rebuilt 1.0, ran the ECO, ran sign-off of ``lpc`` and ``lpc-eco`` under the
+release bars with the records of r09 and r11 compared, and ran the project's reports on the ECO's database.
+
+Timing is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate* rests on the SRAM and
+register-file views, which are typical only. For them the constraints derate the macros' delays by 0.90 and 1.10 and
+their setup and hold checks by 1.10 at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (1.1)
+     - Source
+   * - clk_mc 909 ps, setup at SS with 5% OCV
+     - +48.6 ps WNS (func), at a register-file input (estimate); +44.4 ps between flops; clk_mc to clk_cfg
+       +138.1 ps; shift met by 4.82 ns
+     - sign-off ``slack``; path-group table
+   * - Hold at SS and FF, both modes
+     - +7.4 ps WNS at FF, at an SRAM data input (estimate); +23.8 ps at SS between flops. The path-group table
+       reads +3.4 ps at FF, also at an SRAM pin (estimate)
+     - sign-off ``slack``; path-group table (``doc/reports/path_groups_1.1.txt``)
+   * - Insertion clk_mc at most 350 ps, clk_dfi and clk_cfg at most 420 ps (SS)
+     - mean 269.1 ps (latest 291.5), 264.7 ps (270.7), 267.0 ps (269.9)
+     - clock report at SS (``doc/reports/clock_SS_1.1.txt``)
+   * - Skew at most 80 ps, within each clock and across clk_mc and clk_dfi
+     - 41.3, 28.1 and 6.2 ps; 48.9 ps across clk_mc and clk_dfi at SS, 33.0 ps at FF
+     - clock reports at SS and FF
+   * - Insertion and skew in shift mode (clk_scan, no insertion target)
+     - 19,745 sinks: mean 266.9 ps (latest 289.7), skew 48.9 ps at SS; mean 170.2 ps (185.7), skew 33.0 ps at FF
+     - clock report in shift mode (``doc/reports/clock_shift_1.1.txt``)
+   * - Clock slew at most 74 ps on every clock-tree pin (constraints)
+     - 70.1 ps at SS, 58.6 ps at FF, in func and shift, over 21,920 pins (the 170 tied clock pins of spare flops left out)
+     - clock slew report (``doc/reports/clock_slew_1.1.txt``)
+   * - SLVT share at most 28% of instances
+     - 2.96% (2,811 of 95,010)
+     - ``scripts/slvt_share.py``
+   * - Starting utilization 53% of the L
+     - 53.0% at the floorplan, 56.4% after the ECO
+     - floorplan check
+   * - Die area at most 90,000 um2
+     - 90,000 um2 (300 x 300 um)
+     - sign-off ``goals``
+   * - Write and read throughput at most 4.0 clk_mc cycles a pair; write latency at most 12; second fetch at most 6
+     - 4.0 and 4.0; 7; 2
+     - bench ``test=workload``, ``test=latency``
+   * - Static IR drop at most 3% a rail
+     - 1.24% VDD (8.7 mV), 1.59% VSS (11.1 mV) (estimate)
+     - sign-off ``ir`` with the bump sources
+   * - Power
+     - 142.5 mW with the workload's activity at TT, 114.8 mW of it in the macros (estimate)
+     - sign-off ``power``
+   * - Coverage at least 90% of lines and branches; mutants
+     - 100% (769 of 769) and 100% (390 of 390); 30 of 30, 20 of 20 in control logic
+     - sign-off ``coverage`` and ``mutants`` on the patched RTL
+   * - Frozen against 1.0: ports, pins, pin order, outline, clock tree, placement
+     - No change but the listed clock sinks: 25 write data flops, two lockups, 170 spare flops
+     - sign-off ``frozen``
+   * - ECO goals: cells added at most 1,797; removed, resized, moved none; nets rerouted at most 5,000
+     - 1,747; 0, 0, 0; 3,811
+     - sign-off ``goals``
+
+Release 1.0's figures (run r09, equal in r10) are below. The change moved setup at SS from +48.7 to
++48.6 ps and hold at FF from +7.3 to +7.4 ps, both at macro pins. The worst clk_mc to clk_cfg path, which now passes
+an AO221 ahead of the counter flops, went from +172.8 ps to +138.1 ps.
+
 
 Release 1.0
 -----------

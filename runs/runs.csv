@@ -12,3 +12,4 @@ r10_release_300,37189ba,signoff,300,93279,48.7,0.0,7.3,0,0,14334.4,56.1,release 
 r11_record_eco,86180e1,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.1 ECO on 1.0's database: lpc-eco sign-off with --record on a clean checkout; SIGNOFF FAIL on rebuilt alone (views of 86180e1 from the wrong database; mended in d2a6191); record written
 r12_release_eco,792f45a,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.1: make signoff --release on a clean checkout; SIGNOFF PASS for lpc and lpc-eco with records compared; 13 of 13 reports on the ECO database
 r13_record_metal,a6acc68,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2 metal ECO on 1.1's database: lpc-metal sign-off with --record; SIGNOFF PASS (30 checks); record written; 0 cells added/removed/resized/moved; 128 nets rerouted
+r14_release_metal,570b1c5,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2: make signoff --release on a clean checkout; lpc SIGNOFF PASS; lpc-eco and lpc-metal killed for memory and repeated two at a time: SIGNOFF PASS with records compared; 13 + 15 reports pass

@@ -198,9 +198,10 @@ chain's source net. Every other net is held, so the bound leaves room for two mo
 Figures
 -------
 
-Run r13 (``runs/r13_record_metal.rst``) ran sign-off of ``lpc-metal`` on the layout that ``make`` builds, and run r14
-(``runs/r14_release_metal.rst``) rebuilt all three releases from a clean checkout of ``570b1c5``. The ECO stage's
-figures are the same in both:
+Run r13 (``runs/r13_record_metal.rst``) ran sign-off of ``lpc-metal`` on the layout that ``make`` builds. Runs r14
+(``runs/r14_release_metal.rst``) and r15 (``runs/r15_release_metal.rst``) rebuilt all three releases from clean
+checkouts of ``570b1c5`` and ``8b18ea0``, r15 in one pass of ``make signoff``. The ECO stage's figures are the same
+in all three:
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,9 @@ figures are the same in both:
    * - Sign-off timing
      - setup +48.6 ps at SS and hold +7.4 ps at FF, both at macro pins (estimates), as in 1.1
 
-The new paths, from the patch reports (``make metal-reports``, steps ``patch_SS.txt`` and ``patch_FF.txt``, run on
-this layout in the working tree of ``02dcc08`` with the flow's own extraction), over the 128 nets of the patch in
-functional mode:
+The new paths, from the patch reports of run r15 (``make metal-reports``, steps ``patch_SS.txt`` and
+``patch_FF.txt``, on the SPEF of ``lpc-metal``'s sign-off run at each corner; ``doc/reports/patch_1.2.txt``), over
+the 128 nets of the patch in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -236,16 +237,19 @@ functional mode:
      - SS
      - FF
    * - Worst setup slack through the patch
-     - +2,578.2 ps, reset flop to the sticky flop's D
-     - +3,027.0 ps, same path
+     - +2,610.2 ps, reset flop to the sticky flop's D
+     - +3,045.5 ps, same path
    * - Worst hold slack through the patch
-     - +58.3 ps, the shift path from ``counter_q[0][2]`` to ``counter_q[0][1]``, whose QN net the patch taps
-     - +24.9 ps, same path
+     - +57.8 ps, the shift path from ``counter_q[0][2]`` to ``counter_q[0][1]``, whose QN net the patch taps
+     - +24.5 ps, same path
    * - Largest slew on a patch pin (limit 320 ps)
-     - 253.2 ps at ``spare_10_0_oai21/A2``, counter 3's bit 1 on a 70 um wire
-     - 134.7 ps, same pin
+     - 235.0 ps at ``spare_10_0_oai21/A2``, counter 3's bit 1 on a 70 um wire
+     - 123.4 ps, same pin
    * - Largest load on a patch net
-     - 64.5 fF on the scan enable net ``net12709``
-     - 71.9 fF, same net
+     - 62.84 fF on the scan enable net ``net12709``
+     - 70.29 fF, same net
+
+The same reports on the flow's own extraction, in the working tree of ``02dcc08``, read within 25 ps of these
+(+2,578.2 and +3,027.0 ps of setup, +58.3 and +24.9 ps of hold, 253.2 and 134.7 ps of slew).
 
 No pin of the patch is over a slew or capacitance limit, so no spare buffer was needed for repair.

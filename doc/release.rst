@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of ``lpc`` is commit ``570b1c5``. It is release 1.1 with STATUS bit 1, COUNTER_SATURATED, and ID
+Release 1.2 of ``lpc`` is commit ``8b18ea0``. It is release 1.1 with STATUS bit 1, COUNTER_SATURATED, and ID
 0x4C50_0320 (Interface, Register port), made as a metal-only ECO on 1.1's routed database (Release 1.2: metal-only
 ECO): 46 gates from the spare cells of 12 clusters and 128 nets routed on M2 to M5, with no cell added, removed,
 moved or resized. Wafers that carry 1.1's base layers take it with eight new masks, V1, M2, V2, M3, V3, M4, V4 and
@@ -12,11 +12,15 @@ M5 (``doc/reports/masks_1.2.txt``). ``rtl/`` and ``tb/`` are 1.0's, ``eco/`` hol
 bench changes are the patches in ``eco/1.2``.
 
 Run r13, the sign-off of ``lpc-metal`` with ``--record`` on ``a6acc68``, ended SIGNOFF PASS and wrote the record of
-``lpc-metal``. Run r14, ``make signoff`` on a clean checkout of ``570b1c5`` under the release bars, ended SIGNOFF
-PASS for ``lpc`` (30 checks), and every project report passed (13 of 13 on 1.1's database, 15 of 15 on 1.2's, the
-digest and the mask list among them). Its runs of ``lpc-eco`` and ``lpc-metal`` ran out of memory beside the third
-and were repeated in the same checkout, two at a time, ending SIGNOFF PASS for both (31 checks each, frozen, rebuilt,
-goals and record among them). ``c13f0d8`` makes ``make signoff`` run two at a time. ``signoff/pending`` is empty.
+``lpc-metal``. Run r15, ``make signoff`` on a clean checkout of ``8b18ea0`` under the release bars, ended in one pass
+with SIGNOFF PASS for ``lpc`` (30 checks), ``lpc-eco`` and ``lpc-metal`` (31 checks each, frozen, rebuilt, goals and
+record among them). Every project report passed: 13 of 13 on 1.1's database and 17 of 17 on 1.2's, the patch
+reports, the digest and the mask list among them. ``signoff/pending`` is empty.
+
+``8b18ea0`` holds the patches, ECO scripts, sign-off configurations and views of ``570b1c5``. It adds the patch
+reports to ``make metal-reports``, and ``make signoff`` runs at most two sign-off runs at once. Run r14, on
+``570b1c5``, gave the same figures, but its runs of ``lpc-eco`` and ``lpc-metal`` ran out of memory beside the third
+and were repeated in the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +49,9 @@ goals and record among them). ``c13f0d8`` makes ``make signoff`` run two at a ti
      - GDS, netlist, SPEF of the ECO's layout, and the mask list
    * - Reports
      - ``doc/reports/masks_1.2.txt``, ``clock_SS_1.2.txt``, ``clock_FF_1.2.txt``, ``clock_shift_1.2.txt``,
-       ``clock_slew_1.2.txt``, ``path_groups_1.2.txt``, ``signoff_r14.txt``
-     - Excerpts of r14
+       ``clock_slew_1.2.txt``, ``path_groups_1.2.txt``, ``signoff_r14.txt``; ``patch_1.2.txt``,
+       ``signoff_r15.txt``
+     - Excerpts of r14; excerpts of r15
 
 Release 1.1
 -----------

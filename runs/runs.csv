@@ -13,3 +13,4 @@ r11_record_eco,86180e1,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1
 r12_release_eco,792f45a,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.1: make signoff --release on a clean checkout; SIGNOFF PASS for lpc and lpc-eco with records compared; 13 of 13 reports on the ECO database
 r13_record_metal,a6acc68,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2 metal ECO on 1.1's database: lpc-metal sign-off with --record; SIGNOFF PASS (30 checks); record written; 0 cells added/removed/resized/moved; 128 nets rerouted
 r14_release_metal,570b1c5,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2: make signoff --release on a clean checkout; lpc SIGNOFF PASS; lpc-eco and lpc-metal killed for memory and repeated two at a time: SIGNOFF PASS with records compared; 13 + 15 reports pass
+r15_release_metal,8b18ea0,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2 in one pass: make signoff --release on a clean checkout; SIGNOFF PASS lpc lpc-eco lpc-metal with records compared; 13 + 17 reports pass; 140 min

@@ -19,6 +19,10 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 FINAL_SPEF := $(FLOW_DIR)/final.spef
 SHIFT_SDC := constraints/lpc_shift.sdc
 BACKEND_COMMON := flow/scenes.tcl $(SHIFT_SDC)
+CTS_TCL ?= flow/cts.tcl
+ROUTE_TCL ?= flow/route.tcl
+ECO_TCL ?= flow/eco.tcl
+FINISH_TCL ?= flow/finish.tcl
 
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -44,16 +48,16 @@ views: $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM)_ss.lib $(VIEW_STEM)_ff.lib
 
 # CONTENT HASHES
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
-	$(call content_hash,$(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call content_hash,$(FLOW_DIR)/place.odb $(CTS_TCL) $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/route.sha: $(CTS_DB) FORCE
-	$(call content_hash,$(CTS_DB) flow/route.tcl $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call content_hash,$(CTS_DB) $(ROUTE_TCL) $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/eco.sha: $(ROUTE_DB) FORCE
-	$(call content_hash,$(ROUTE_DB) flow/eco.tcl $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call content_hash,$(ROUTE_DB) $(ECO_TCL) $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/finish.sha: $(ECO_DB) FORCE
-	$(call content_hash,$(ECO_DB) flow/finish.tcl $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call content_hash,$(ECO_DB) $(FINISH_TCL) $(BACKEND_COMMON) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/gds.sha: $(FINAL_DEF) FORCE
 	$(call content_hash,$(FINAL_DEF) flow/merge_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),echo $(GDS_ALLOW_EMPTY))
@@ -63,23 +67,23 @@ $(VIEWS_DIR)/views_%.sha: $(FINAL_DB) $(FINAL_SPEF) FORCE
 
 # CLOCK TREE
 $(CTS_DB): $(FLOW_DIR)/cts.sha
-	$(BACKEND_ENV) $(BACKEND_LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -n 30 $(FLOW_DIR)/cts.log; exit 1; }
+	$(BACKEND_ENV) $(BACKEND_LAYOUT) $(CTS_TCL) > $(FLOW_DIR)/cts.log 2>&1 || { tail -n 30 $(FLOW_DIR)/cts.log; exit 1; }
 	cat $(FLOW_REPORTS)/cts.txt
 
 # ROUTING
 $(ROUTE_DB): $(FLOW_DIR)/route.sha
-	$(BACKEND_ENV) $(BACKEND_LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -n 30 $(FLOW_DIR)/route.log; exit 1; }
+	$(BACKEND_ENV) $(BACKEND_LAYOUT) $(ROUTE_TCL) > $(FLOW_DIR)/route.log 2>&1 || { tail -n 30 $(FLOW_DIR)/route.log; exit 1; }
 	grep -h "GRT-0018\|DRT-0199" $(FLOW_DIR)/route.log | tail -n 2
 	cat $(FLOW_REPORTS)/route.txt
 
 # TIMING ECO
 $(ECO_DB): $(FLOW_DIR)/eco.sha
-	$(BACKEND_ENV) $(BACKEND_LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -n 30 $(FLOW_DIR)/eco.log; exit 1; }
+	$(BACKEND_ENV) $(BACKEND_LAYOUT) $(ECO_TCL) > $(FLOW_DIR)/eco.log 2>&1 || { tail -n 30 $(FLOW_DIR)/eco.log; exit 1; }
 	cat $(FLOW_REPORTS)/eco_before.txt $(FLOW_REPORTS)/eco.txt
 
 # FILL AND FINAL DATABASE
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) &: $(FLOW_DIR)/finish.sha
-	$(BACKEND_ENV) $(BACKEND_LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -n 30 $(FLOW_DIR)/finish.log; exit 1; }
+	$(BACKEND_ENV) $(BACKEND_LAYOUT) $(FINISH_TCL) > $(FLOW_DIR)/finish.log 2>&1 || { tail -n 30 $(FLOW_DIR)/finish.log; exit 1; }
 	cat $(FLOW_REPORTS)/final.txt
 
 # GDS

@@ -64,9 +64,13 @@ equiv: $(EQUIV_DIR)/job.yaml
 	  grep -h "Verdict" run.log || tail -n 20 run.log; exit $$status
 
 # PLACEMENT REPORT FOR THE CI CHECK
-$(CHECK_DIR)/place_%.log: $(PLACE_DB) scripts/place_report.tcl constraints/lpc_%.sdc
+# Each mode's constraints by the names that the build gives them.
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+
+$(CHECK_DIR)/place_%.log: $(PLACE_DB) scripts/place_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_DIR)/place.def SDC=constraints/lpc_$*.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_DIR)/place.def SDC=$(MODE_SDC_$*) \
 	  $(CHECK_LAYOUT) scripts/place_report.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 
 place-report: $(CHECK_DIR)/place_func.log $(CHECK_DIR)/place_shift.log
@@ -103,9 +107,9 @@ $(REPORT_DIR)/clock_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(FUNC_SDC)
 	  test $$status -eq 0 && mv -f $@.new $@
 
 # Shift mode: clk_scan's insertion and skew, from the shift constraints.
-$(REPORT_DIR)/clock_shift_%.txt: $(FINAL_DEF) scripts/clock_report.tcl constraints/lpc_shift.sdc
+$(REPORT_DIR)/clock_shift_%.txt: $(FINAL_DEF) scripts/clock_report.tcl $(SHIFT_SDC)
 	mkdir -p $(@D)
-	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=constraints/lpc_shift.sdc MODE=shift \
+	$(call signoff_spef,$*) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SDC=$(SHIFT_SDC) MODE=shift \
 	  NAMED_SINKS="$(CLOCK_NAMED_SINKS)" \
 	  CORNER=$* REPORT=$@.new $(CHECK_LAYOUT) scripts/clock_report.tcl > $(REPORT_DIR)/clock_shift_$*.log 2>&1; \
 	  status=$$?; if [ -f $@.new ]; then cat $@.new; else tail -n 20 $(REPORT_DIR)/clock_shift_$*.log; fi; \
@@ -133,13 +137,13 @@ CLOCK_SLEW_REPORTS = $(REPORT_DIR)/clock_slew_SS.txt $(REPORT_DIR)/clock_slew_FF
 clock-slew: $(CLOCK_SLEW_REPORTS)
 
 $(CLOCK_SLEW_REPORTS): $(REPORT_DIR)/clock_slew_%.txt: $(FINAL_DB) $(FINAL_SPEF) scripts/clock_slew.tcl \
-  constraints/lpc_func.sdc constraints/lpc_shift.sdc $(CLOCK_SLEW_SDC)
+  $(FUNC_SDC) $(SHIFT_SDC) $(CLOCK_SLEW_SDC)
 	mkdir -p $(@D)
 	rm -f $@
 	@status=0; for mode in $(CLOCK_SLEW_MODES); do \
 	  report=$(REPORT_DIR)/clock_slew_$*_$$mode.txt; rm -f $$report; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$* MODE=$$mode \
-	    SDC=$(or $(CLOCK_SLEW_SDC),constraints/lpc_$$mode.sdc) REPORT=$$report \
+	    SDC=$(or $(CLOCK_SLEW_SDC),$$(case $$mode in func) echo $(FUNC_SDC);; *) echo $(SHIFT_SDC);; esac)) REPORT=$$report \
 	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(REPORT_DIR)/clock_slew_$*_$$mode.log 2>&1 || status=1; \
 	  if [ -f $$report ]; then cat $$report; else tail -n 20 $(REPORT_DIR)/clock_slew_$*_$$mode.log; status=1; fi; \
 	done; \

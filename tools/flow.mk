@@ -15,8 +15,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/libraries.tcl flow/rc.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_SCRIPTS := flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+# A build of another grade names its own stage scripts and the files that they
+# read, and leaves these alone.
+SYNTH_SCRIPT ?= tools/synth.tcl
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PLACE_TCL ?= flow/place.tcl
+FLOORPLAN_SCRIPTS ?= $(FLOORPLAN_TCL) flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_SCRIPTS ?= $(PLACE_TCL) $(wildcard flow/scan_stitch.tcl)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
@@ -48,7 +53,7 @@ endef
 FORCE:
 
 $(SYNTH_DIR)/synth.sha: FORCE
-	$(call content_hash,tools/synth.tcl design.json $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER),$(SYNTHESIS) --version; echo THREADS=$(THREADS))
+	$(call content_hash,$(SYNTH_SCRIPT) design.json $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER),$(SYNTHESIS) --version; echo THREADS=$(THREADS))
 
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_hash,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON),laypnr -version 2>&1 | tail -n 1)
@@ -61,18 +66,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) \
 	  RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
-	  $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
 	mkdir -p $(FLOW_REPORTS)
-	$(STAGE_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -n 30 $(FLOW_DIR)/floorplan.log; exit 1; }
+	$(STAGE_ENV) $(LAYOUT) $(FLOORPLAN_TCL) > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -n 30 $(FLOW_DIR)/floorplan.log; exit 1; }
 	cat $(FLOW_REPORTS)/floorplan.txt
 
 # PLACEMENT
 $(PLACE_DB): $(FLOW_DIR)/place.sha
-	$(STAGE_ENV) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -n 30 $(FLOW_DIR)/place.log; exit 1; }
+	$(STAGE_ENV) $(LAYOUT) $(PLACE_TCL) > $(FLOW_DIR)/place.log 2>&1 || { tail -n 30 $(FLOW_DIR)/place.log; exit 1; }
 	cat $(FLOW_REPORTS)/place.txt
 
 # PICTURES AND DENSITY

@@ -18,7 +18,7 @@ GRADE_SCRIPTS = SYNTH_SCRIPT=$(GRADE_SYNTH_SCRIPT) FLOORPLAN_TCL=$(call grade_sc
   PLACE_TCL=$(call grade_script,place) CTS_TCL=$(call grade_script,cts) ROUTE_TCL=$(call grade_script,route) \
   ECO_TCL=$(call grade_script,eco) FINISH_TCL=$(call grade_script,finish) \
   FLOORPLAN_SCRIPTS="$(call grade_script,floorplan) flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(GRADE_SETTINGS)/floorplan_*.tcl)" \
-  PLACE_SCRIPTS="$(call grade_script,place) flow/scan_stitch.tcl $(wildcard $(GRADE_SETTINGS)/place_*.tcl)" \
+  PLACE_SCRIPTS="$(call grade_script,place) flow/scan_stitch.tcl $(wildcard $(GRADE_SETTINGS)/spares.tcl)" \
   FLOORPLAN_SETTINGS="$(wildcard flow/*.tcl) $(wildcard $(GRADE_SETTINGS)/*.tcl)"
 
 # The macros' assumed power, scaled with the clock as the grade's limits state.

@@ -209,6 +209,39 @@ metal-check-demos:
 	grep -q "^Base layers changed: 11/0 Active" $(METAL_DEMO_DIR)/masks_bad.txt
 	grep -q "^Masks to remake:.*30/0 M3" $(METAL_DEMO_DIR)/masks_bad.txt
 
+# RELEASE 2.0: DDR5-4800 GRADE
+# The grade's patches in grade/4800 go on top of 1.2's, in a copy of its own, and the grade is built again from
+# RTL to GDS (tools/grade.mk).
+GRADE_ROOT ?= build/lpc_4800
+GRADE_SRC := $(GRADE_ROOT)/src
+GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard grade/4800/*.patch))
+GRADE_CONFIG := signoff/lpc_4800.toml
+GRADE_SIGNOFF = signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS)
+GRADE_SIGNOFF_OUT ?= build/signoff/lpc-4800
+GRADE_REPORT_DIR ?= $(GRADE_ROOT)/reports
+
+.PHONY: grade-src grade-rtl-check grade-bench grade-signoff-run grade-reports signoff-2.0
+grade-src:
+	$(call patched_copy,$(GRADE_ROOT),$(GRADE_PATCHES))
+
+grade-rtl-check: grade-src
+	$(GRADE_SIGNOFF) --only lock,design --out $(GRADE_ROOT)/signoff-rtl
+
+grade-bench: grade-src
+	$(GRADE_SIGNOFF) --only design,bench --out $(GRADE_ROOT)/signoff-bench
+
+grade-signoff-run: grade-views
+	$(GRADE_MAKE) signoff-run
+
+GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%)
+
+grade-reports:
+	$(call run_steps_with,$(GRADE_MAKE),$(GRADE_REPORT_STEPS))
+
+# make signoff-2.0 builds and signs off the grade alone.
+signoff-2.0: grade-views
+	$(call run_steps,grade-signoff-run grade-reports)
+
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.

@@ -12,11 +12,16 @@ read_spef $results/final.spef
 # The final grid and layout, with the routed parasitics at the slow corner and
 # the timer's default activity. The macros take the power that the
 # specification assumes, since their views give leakage only.
+# A faster grade scales them with its clock and gives them in MACRO_POWER_MW.
+set macro_power_mw {fakeram7_64x256 4.0 fakeregfile_64x64 1.0}
+if {[info exists ::env(MACRO_POWER_MW)]} {
+    set macro_power_mw $::env(MACRO_POWER_MW)
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power 4.0e-3 }
-        fakeregfile_64x64 { set_pdnsim_inst_power -inst [$inst getName] -power 1.0e-3 }
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power_mw $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power_mw $master] * 1e-3}]
     }
 }
 report_power > $reports/ir_power.txt

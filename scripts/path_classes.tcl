@@ -35,7 +35,7 @@ if {$stage ne "place"} {
 }
 read_sdc $::env(SDC)
 switch $stage {
-    place { estimate_parasitics -placement }
+    place - cts { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
     routed {
         if {![info exists ::env(SPEF)]} {

@@ -55,13 +55,14 @@ views: $(VIEW_FILES)
 
 # SIGN-OFF
 # Every step runs, and the target fails when any of them has failed. run_steps_with runs each step with the
-# make command that it is given.
+# make command that it is given, and gives each step's time.
 define run_steps_with
 	@passed=0; failed=0; \
 	for step in $(2); do \
-	  echo "== $$step"; \
-	  if $(1) $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(1) $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -71,17 +72,18 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off the three releases: the sign-off runs of 1.0, 1.1 and 1.2, then the project's reports on
-# the databases of 1.1 and 1.2. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block
-# holds up to 14 GB, and three side by side ran out of memory in r14, so at most two run at once.
-signoff: route eco-views eco-synth metal-views metal-synth
-	$(call run_steps,signoff-all eco-reports metal-reports)
+# make signoff signs off the four releases: the rebuilt GDS of 1.0, 1.1 and 1.2 against their committed digests,
+# the sign-off runs of 1.0, 1.1, 1.2 and 2.0, then the project's reports on the databases of 1.1, 1.2 and 2.0.
+# make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to 14 GB, and three side by
+# side ran out of memory in r14, so at most two run at once.
+signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth
+	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports)
 
 signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-all:
-	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run metal-signoff-run
+	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run metal-signoff-run grade-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -209,6 +211,46 @@ metal-check-demos:
 	grep -q "^Base layers changed: 11/0 Active" $(METAL_DEMO_DIR)/masks_bad.txt
 	grep -q "^Masks to remake:.*30/0 M3" $(METAL_DEMO_DIR)/masks_bad.txt
 
+# RELEASED GDS
+# The GDS of each release, as make rebuilds it, must match the digest committed with the release: one sum for each
+# layer over all that the top cell draws, and one for the places of the macros, whose cells are empty. A wire moved
+# on any layer fails it, where the placement digest, the views and the records would still pass. make
+# gds-digest-write writes the digests of a new release.
+GDS_RELEASES = 1.0 1.1 1.2
+RELEASED_GDS_1.0 = $(FINAL_GDS)
+RELEASED_GDS_1.1 = $(ECO_FLOW)/final.gds
+RELEASED_GDS_1.2 = $(METAL_FLOW)/final.gds
+GDS_DIGEST_1.0 = views/lpc_gds.digest
+GDS_DIGEST_1.1 = views/1.1/lpc_gds.digest
+GDS_DIGEST_1.2 = views/1.2/lpc_gds.digest
+GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py --top $(DESIGN_NAME)
+GDS_CHECKS = $(addprefix gds-digest-check-,$(GDS_RELEASES))
+
+.PHONY: gds-digests gds-digest-write gds-digest-demo $(GDS_CHECKS)
+gds-digests:
+	$(call run_steps,$(GDS_CHECKS))
+
+$(GDS_CHECKS): gds-digest-check-%:
+	$(GDS_DIGEST) --gds $(RELEASED_GDS_$*) --check $(GDS_DIGEST_$*)
+
+# The kit's layer map does not name 31/0, where the merge writes the floorplan's placement blockage.
+GDS_WRITE = $(GDS_DIGEST) --name 31/0=PLACEMENT_BLK
+gds-digest-write:
+	$(GDS_WRITE) --gds $(RELEASED_GDS_1.0) --out $(GDS_DIGEST_1.0)
+	$(GDS_WRITE) --gds $(RELEASED_GDS_1.1) --out $(GDS_DIGEST_1.1)
+	$(GDS_WRITE) --gds $(RELEASED_GDS_1.2) --out $(GDS_DIGEST_1.2)
+
+# The check is seen to fail once, on 1.0's GDS with one M3 box of the top cell moved by 0.036 um: M3 alone differs.
+GDS_DEMO_DIR ?= build/checks/gds_demo
+gds-digest-demo:
+	mkdir -p $(GDS_DEMO_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/gds_move_shape.py --gds $(RELEASED_GDS_1.0) --top $(DESIGN_NAME) --layer 30/0 \
+	  --dx 0.036 --out $(GDS_DEMO_DIR)/final_moved.gds
+	status=0; $(GDS_DIGEST) --gds $(GDS_DEMO_DIR)/final_moved.gds --check $(GDS_DIGEST_1.0) \
+	  > $(GDS_DEMO_DIR)/check.txt || status=$$?; cat $(GDS_DEMO_DIR)/check.txt; test $$status -eq 1
+	test "$$(grep -c '^gds_digest: differs' $(GDS_DEMO_DIR)/check.txt)" -eq 1
+	grep -q '^gds_digest: differs layer 30/0 M3:' $(GDS_DEMO_DIR)/check.txt
+
 # RELEASE 2.0: DDR5-4800 GRADE
 # The grade's patches in grade/4800 go on top of 1.2's, in a copy of its own, and the grade is built again from
 # RTL to GDS (tools/grade.mk).
@@ -230,7 +272,7 @@ grade-rtl-check: grade-src
 grade-bench: grade-src
 	$(GRADE_SIGNOFF) --only design,bench --out $(GRADE_ROOT)/signoff-bench
 
-grade-signoff-run: grade-views
+grade-signoff-run: grade-views grade-synth
 	$(GRADE_MAKE) signoff-run
 
 GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%)
@@ -245,10 +287,20 @@ signoff-2.0: grade-views
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
+# The releases' steps and the grade's run side by side, each in its own folders, and each stream's output is
+# shown when it ends.
 CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
+GRADE_CI_STEPS = ci-grade-signoff ci-grade-flow ci-grade-place-log ci-grade-equiv ci-grade-early ci-grade-floorplan
 
+.PHONY: ci-releases ci-grade ci-grade-signoff $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS))
 ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-releases ci-grade
+
+ci-releases:
 	$(call run_steps,$(CI_STEPS))
+
+ci-grade:
+	$(call run_steps,$(GRADE_CI_STEPS))
 
 ci-signoff:
 	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
@@ -280,6 +332,14 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --patch-settings flow/metal_route.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt
+
+# The grade's lock, design and bench with mutants and coverage on its patched RTL, and its flow through global
+# placement with the same checks as 1.0's, by 1.0's rules in the grade's make.
+ci-grade-signoff: grade-src
+	$(GRADE_SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(GRADE_ROOT)/ci/signoff
+
+$(filter-out ci-grade-signoff,$(GRADE_CI_STEPS)): ci-grade-%: grade-src
+	$(GRADE_MAKE) ci-$*
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CI_DIR) $(REPORT_DIR) $(VIEWS_DIR) build/signoff build/signoff-rtl \

@@ -145,12 +145,19 @@ The patch touches only nets whose wires stayed on M5 and below: the stage stops 
 the reset net, the scan enable net and the clock leaf to keep it so. ``make metal-masks`` compares 1.2's GDS with
 1.1's layer by layer, merged and flattened. Eight masks change, V1, M2, V2, M3, V3, M4, V4 and M5:
 
-- V1, for the pin access of the used spares and of the 1.1 cells whose nets were rerouted. The new cuts land on the
-  cells' own M1 pins, so M1's merged shapes are unchanged although 64 shapes were added.
+- V1, for the pin access of the used spares and of the 1.1 cells whose nets were rerouted.
 - M2 to M5 and V2 to V4, for the new wires and for the old wires of the rerouted nets, which are removed.
 
 V5 and every layer above it, M8, M9 and their vias among them, are the same, and so is every base layer. The report
 excerpt is ``doc/reports/masks_1.2.txt``.
+
+The list calls a layer the same when the XOR of its merged, flattened shapes in the two files is empty, so a layer
+can gain shapes and still be the same. M1 (19/0) gains 64 in 1.2, and an XOR of the merged M1 of the two GDS files
+of run r15, which we ran with KLayout outside ``make``, is empty. The 64 are the net change in M1 to M2 vias: the
+router added 307 and removed 243 with the old wires of the rerouted nets, and each via draws one M1 pad of 0.018 by
+0.022 um around its V1 cut. Each of the 550 pads lies wholly inside the M1 that the standard cells draw, so the
+merged M1 and its mask are unchanged. The list's counts, 3,555,265 and 3,555,329, are those of the XOR's shape
+store, which cuts polygons of complex outline into pieces, while the files draw 3,182,785 and 3,182,849 M1 shapes.
 
 Base of release 1.1
 -------------------

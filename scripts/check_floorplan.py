@@ -728,7 +728,7 @@ def check_chains(design, masters, components):
                 break
         chains.append({"members": members, "lockups": lockups})
     # Spare flops are on no chain: their inputs are tied low.
-    spares = sorted(name for name in flops - visited if re.match(r"spare_\d+_\d+_flop_\d+$", name))
+    spares = sorted(name for name in flops - visited if re.match(r"spare_(\d+_\d+|gap_\d+)_flop_\d+$", name))
     left_out = sorted(flops - visited - set(spares))
     if left_out:
         misses.append(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")

@@ -131,7 +131,7 @@ dict for {name pin} $sinks {
         lappend pin_clocks [get_full_name $clock]
     }
     # Spare flops have their clock pins tied low.
-    if {[llength $pin_clocks] == 0 && [regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+    if {[llength $pin_clocks] == 0 && [regexp {^spare_([0-9]+_[0-9]+|gap_[0-9]+)_flop_[0-9]+/CLK$} $name]} {
         incr spares
         continue
     }

@@ -196,7 +196,7 @@ foreach pin [get_pins -hierarchical *] {
     if {[dict exists $tree $name]} {
         continue
     }
-    if {[get_property $pin is_register_clock] && [regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+    if {[get_property $pin is_register_clock] && [regexp {^spare_([0-9]+_[0-9]+|gap_[0-9]+)_flop_[0-9]+/CLK$} $name]} {
         # a spare flop, its clock pin tied low
         incr spare_clocks
     } elseif {[get_property $pin is_register_clock]} {

@@ -507,7 +507,7 @@ if {$step eq "constraints"} {
             set loads [expr {[llength $port] ? [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] : -1}]
             if {$loads == 0} { incr unread } else { miss "check_setup: $name is an unconstrained endpoint" }
         } elseif {[regexp {^\s+(\S+)$} $line -> name] && [string match "*unclocked register/latch pins*" $section]} {
-            if {[regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $name]} { incr spares } else { miss "check_setup: $name is unclocked" }
+            if {[regexp {^spare_([0-9]+_[0-9]+|gap_[0-9]+)_flop_[0-9]+/CLK$} $name]} { incr spares } else { miss "check_setup: $name is unclocked" }
         }
     }
     puts "check_setup: $unread unconstrained endpoints are inputs that nothing reads"

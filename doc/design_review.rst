@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by reading al
 kind of failure: ordinary operation, then limits, errors and mode changes, then budgets. A second reading of the plan
 later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`` added cases T1 to T8, and a
 reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 as built added E5 to E7, and a
-reading of the release 1.2 plan added cases M1 to M3. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+reading of the release 1.2 plan added cases M1 to M3, and a reading of the release 2.0 plan, the DDR5-4800 grade,
+added cases G1 to G5. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -237,3 +238,42 @@ named by their plusargs (Verification).
        this layout no leaf is gated
      - Bench run ``test=reset_cfg`` of the 1.2 bench (rst_cfg_n alone, saturated counter, port idle) on the final
        netlist by ``gatesim``; the clock reports of 1.2 name the sink's leaf
+   * - G1
+     - high
+     - The trial of 1.2's RTL was expected at -30 to -40 ps, and 5% of 833 ps is 41.7 ps, so a freeze "within 5% of
+       the period" would fall on the first trial, before the threshold-voltage plan, the synthesis settings or any
+       pipeline register
+     - The grade's RTL is frozen when a placed run with every grade patch, the threshold-voltage plan and the
+       synthesis settings in has non-negative setup slack at SS
+     - Run r16: placed at +19.6 ps at SS with no grade RTL patch, every path class listed; the freeze commit in the
+       README
+   * - G2
+     - medium
+     - A stage budget that takes 60 ps for clock to Q and setup misses by about 55 ps, since the kit's LVT scan flop
+       gives 77 to 94 ps of clock to QN at SS before the derate, plus about 25 ps of setup
+     - About 670 ps of logic and wire between clk_mc registers, and about 520 ps after an SRAM output
+     - Release 2.0 note, Budgets at 0.833 ns (``scripts/liberty_budget.py``); slack by path class placed (r16) and
+       routed (r17)
+   * - G3
+     - high
+     - A register added on the read sequencer's entry-state write makes entry e's state reach its register file a
+       cycle late, so a reissue after rst_dfi_n can send half 0 again and a second event writes back a state built
+       from the old one; with the bench locked, a counterexample cannot become a test
+     - No grade patch adds a register on a path that reads protocol state and writes it back; such a path closes by
+       threshold voltage, sizing and placement or goes back to the plan
+     - The grade has no RTL patch (r16); sign-off bench, coverage and mutants of ``lpc-4800`` in CI
+   * - G4
+     - high
+     - A grade setting whose default differs from 1.0's reroutes inner nets of 1.0 and 1.1 while placement, views,
+       records and frozen tables all pass, so 1.2's masks would be drawn against wiring that the released masks lack
+     - The grade's settings stand in files that no 1.x stage reads (``grade/4800``, ``tools/grade.mk``); a committed
+       digest of each released GDS, layer by layer, that make signoff compares with the rebuilt GDS
+     - ``make gds-digests`` in ``make signoff``; ``make gds-digest-demo`` fails it on 1.0's GDS with one shape moved
+   * - G5
+     - medium
+     - The bench's scheduler would return data within 22 clk_dfi cycles, 36.7 ns at 1.666 ns, while the round trip
+       that sizes the address match stays near 40 ns
+     - The bound is 40 ns at the run's period, 24 clk_dfi cycles at 1.666 ns. The bench already derives it from the
+       period, and the grade's bench patch prints it in every run
+     - Bench runs ``test=workload`` and ``test=latency`` of ``lpc-4800``: bound 24 cycles, 4.0 read and write cycles a
+       pair

@@ -86,8 +86,9 @@ $(FLOW_REPORTS)/place.png: $(PLACE_DB) flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(FLOW_REPORTS)/picture.log 2>&1 || { tail -n 20 $(FLOW_REPORTS)/picture.log; exit 1; }
 
 # The README's picture of the final layout.
+LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: $(FINAL_DEF) flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath doc/layout.png) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
 	  $(PICTURE) flow/picture.tcl > $(FLOW_REPORTS)/layout_picture.log 2>&1 || { tail -n 20 $(FLOW_REPORTS)/layout_picture.log; exit 1; }
 
 $(FLOW_REPORTS)/density.txt: $(PLACE_DB) flow/density.py

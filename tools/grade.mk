@@ -30,7 +30,7 @@ GRADE_MAKE = MACRO_POWER_MW="$(GRADE_MACRO_POWER)" $(MAKE) --no-print-directory 
   REPORT_DIR=$(GRADE_REPORT_DIR) CHECK_DIR=$(GRADE_ROOT)/checks CI_DIR=$(GRADE_ROOT)/ci \
   SCAN_WORK=$(GRADE_ROOT)/scan/shift SCAN_NETLIST=$(GRADE_VIEWS)/lpc.v START_FLOORPLAN_DEF=$(GRADE_FLOW)/floorplan.def $(GRADE_SCRIPTS)
 
-.PHONY: grade-synth grade-place grade-layout grade-views grade-release
+.PHONY: grade-synth grade-place grade-layout grade-views grade-release grade-picture
 
 grade-synth: grade-src
 	$(GRADE_MAKE) synth
@@ -46,3 +46,7 @@ grade-views: grade-src
 
 grade-release: grade-views
 	$(GRADE_MAKE) RELEASE_DIR=views/2.0 views-release
+
+# The README's picture of 2.0's final layout.
+grade-picture: grade-layout
+	$(GRADE_MAKE) LAYOUT_PICTURE=doc/layout_2.0.png layout-picture

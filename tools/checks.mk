@@ -5,6 +5,9 @@ EQUIV_DIR ?= $(CHECK_DIR)/equiv
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
 EQUIV_WALL_S ?= 900
 
+# flow.mk, read after this file, sets the same name. Rules here need it as they are read.
+PLACE_DB ?= $(FLOW_DIR)/place.odb
+
 CHECK_LAYOUT = laypnr -threads $(CHECK_THREADS) -exit
 REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck

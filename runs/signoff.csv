@@ -16,6 +16,23 @@ lpc,setup_slack_ns,0.048726
 lpc,synth_cells,68098
 lpc,timed_endpoints,108392
 lpc,wire_length_um,1.29028e+06
+lpc-4800,bench_read_cycles_per_pair,4
+lpc-4800,bench_second_fetch_cycles,2
+lpc-4800,bench_write_cycles_per_pair,4
+lpc-4800,bench_write_latency_cycles,7
+lpc-4800,cell_area_um2,14467.3
+lpc-4800,core_area_um2,87488.7
+lpc-4800,die_area_um2,90000
+lpc-4800,excepted_endpoints,34
+lpc-4800,exceptions,11
+lpc-4800,hold_slack_ns,0.006532
+lpc-4800,max_delays_ns,5.831
+lpc-4800,period_ns,0.833
+lpc-4800,power_mw,156.053
+lpc-4800,setup_slack_ns,0.054896
+lpc-4800,synth_cells,68907
+lpc-4800,timed_endpoints,108522
+lpc-4800,wire_length_um,1.32858e+06
 lpc-eco,bench_read_cycles_per_pair,4
 lpc-eco,bench_second_fetch_cycles,2
 lpc-eco,bench_write_cycles_per_pair,4

@@ -143,10 +143,10 @@ $(CLOCK_SLEW_REPORTS): $(REPORT_DIR)/clock_slew_%.txt: $(FINAL_DB) $(FINAL_SPEF)
   $(FUNC_SDC) $(SHIFT_SDC) $(CLOCK_SLEW_SDC)
 	mkdir -p $(@D)
 	rm -f $@
-	@status=0; for mode in $(CLOCK_SLEW_MODES); do \
-	  report=$(REPORT_DIR)/clock_slew_$*_$$mode.txt; rm -f $$report; \
+	@status=0; sdc_func=$(FUNC_SDC); sdc_shift=$(SHIFT_SDC); for mode in $(CLOCK_SLEW_MODES); do \
+	  report=$(REPORT_DIR)/clock_slew_$*_$$mode.txt; rm -f $$report; eval mode_sdc=\$$sdc_$$mode; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$* MODE=$$mode \
-	    SDC=$(or $(CLOCK_SLEW_SDC),$$(case $$mode in func) echo $(FUNC_SDC);; *) echo $(SHIFT_SDC);; esac)) REPORT=$$report \
+	    SDC=$(or $(CLOCK_SLEW_SDC),$$mode_sdc) REPORT=$$report \
 	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(REPORT_DIR)/clock_slew_$*_$$mode.log 2>&1 || status=1; \
 	  if [ -f $$report ]; then cat $$report; else tail -n 20 $(REPORT_DIR)/clock_slew_$*_$$mode.log; status=1; fi; \
 	done; \

@@ -359,3 +359,31 @@ are sampled on every fourth row at 1 um, so they are good to about 1 um.
 .. image:: spares.png
    :width: 600
    :alt: The L with the spare clusters marked
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps 1.0's floorplan: outline, pins, pin order and macro places. Its spare clusters are placed with the
+logic, after detailed placement and before the clock tree, by ``grade/4800/flow/spares.tcl``, which is
+``flow/spares.tcl`` with one more step. After the grid points are taken, the rows are sampled as above, and while a
+sample lies more than 20 um (L1) from every cluster, a cluster goes on the row point nearest the farthest sample. The
+gap clusters are named ``spare_gap_<n>_<cell>``. The script stops if the reach is still over 20 um after 40 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 (run r16)
+   * - Clusters
+     - 94: 85 on the grid (26 moved onto the rows, 43 grid points dropped) and 9 in gaps
+   * - Spare cells
+     - 1,128, of which 94 are tie cells, 146.6 um2
+   * - Farthest spare from its grid point
+     - 4.7 um
+   * - Farthest row point from a cluster
+     - 20.0 um, at (144.1, 116.8) um
+   * - Farthest row point from a cell of each kind
+     - 21.5 um (``NAND2x1``) to 23.7 um (``SDFHx1``), bounds taken at the nearest cluster
+
+The band under the notch's south edge, 24.6 um from a cluster in 1.1, is closed. The spare flops stay dont_touch, as in
+1.1, and the tree builder, which runs after them in 2.0, left them alone because their clock pins are on the tie net.

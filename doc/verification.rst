@@ -579,6 +579,27 @@ Not checked in the 1.2 bench:
 - A counter read as the first request after ``rst_cfg_n`` with traffic running is held to the counter reference, not
   to 0, because events after the release may be counted before the read is taken.
 
+Release 2.0 bench
+-----------------
+
+The bench of release 2.0, the DDR5-4800 grade, is the 1.2 bench with ``grade/4800/lpc_tb.patch`` on top, in the copy
+that ``make grade-src`` writes. The sign-off command runs it at the grade's clk_mc of 0.833 ns (``+period_ns=0.833``),
+with all twelve runs of 1.2. The scheduler model bounds its round trip at 40 ns of the run's period,
+``$rtoi(40 / (2 x period))`` clk_dfi cycles, which the bench of release 1.0 already computes: 24 cycles (39.98 ns)
+at 1.666 ns, against 22 at 1.818 ns. The 40 ns is the DRAM's round trip, which sizes the address match and does not
+shrink with the clock. The patch prints the bound at the start of each run and changes nothing else, so each log
+shows the bound that it ran with::
+
+    scheduler round trip at most 24 clk_dfi cycles, 39.984 ns
+
+On the grade's RTL, which is 1.2's, all twelve runs pass (``make grade-bench``). ``test=workload`` measures 4.0 read
+and 4.0 write cycles a pair, and ``test=latency`` a write latency of 7 clk_mc cycles and a second fetch of 2 clk_dfi
+cycles, the figures of 1.2 in cycles. The workload's returns never waited past the bound. Coverage is 779 of 779
+lines and 394 of 394 branches, the mutant draw catches 30 of 30 and 20 of 20 in control logic (run r17 and CI), and
+the second draw (``signoff run signoff/lpc_4800.toml --only design,mutants --seed 2``) catches 29 of 30 and 20 of 20.
+Its survivor is the one of 1.0 and 1.2, the clock pin of a return-queue SRAM (Not checked), and no test was added for
+it. The set-wins priority of STATUS bit 1 stays out of the bench's reach, as in 1.2.
+
 Not checked
 -----------
 

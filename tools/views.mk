@@ -7,13 +7,15 @@ READBACK_LEF ?= $(VIEWS_DIR)/lpc.lef
 READBACK_PORTS ?= $(VIEWS_DIR)/lpc.v
 READBACK_OUTLINE ?= $(VIEWS_DIR)/lpc_outline.txt
 READBACK_TOLERANCE_PS ?= 1
+READBACK_PERIOD_PS ?= 909
 READBACK_LAYOUT = laypnr -threads $(BACKEND_THREADS) -exit
 
 # The warnings that this tool gives on good views: the kit's technology has
 # no OVERLAP layer, and four flag outputs that are held at 0 have no arc.
 READBACK_EXPECTED = {ODB-0176.*undefined layer .OVERLAP.} {STA-9716.*pin sch_wr_flag.[4-7]. of lpc has no timing group}
 READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) \
-  READBACK_LEF=$(READBACK_LEF) READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) READBACK_EXPECTED='$(READBACK_EXPECTED)'
+  READBACK_LEF=$(READBACK_LEF) READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) READBACK_PERIOD_PS=$(READBACK_PERIOD_PS) \
+  READBACK_EXPECTED='$(READBACK_EXPECTED)'
 READBACK_SUMMARY = ^flat \|^check_setup\|^not compared\|^MISS\|^READBACK\|^read .*lef:\|^placed\|^notch\|^pins routed\|^routed\|^compared\|^largest\|worst slack\|^[a-z_]* *\(mesh\|scheduler\|ring\) 
 
 .PHONY: views-release views-readback views-readback-lef views-readback-placement

@@ -69,6 +69,6 @@ foreach port [get_ports *] {
     }
 }
 constrain_ports_at_clk_mc $ports
-write_port_figures [port_figures $ports 909] $::env(READBACK_DIR)/flat_$corner.tsv $header $exceptions
+write_port_figures [port_figures $ports $::env(READBACK_PERIOD_PS)] $::env(READBACK_DIR)/flat_$corner.tsv $header $exceptions
 puts "flat figures of [llength $ports] ports at $corner in $::env(READBACK_DIR)/flat_$corner.tsv"
 foreach line [lrange $header 1 end] { puts "flat $line" }

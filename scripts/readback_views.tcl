@@ -355,11 +355,13 @@ if {$step eq "liberty"} {
     # The Liberty view holds setup and hold checks that already carry the
     # block's 5% derate, and clock-to-output tables without it. The chip's
     # own 5% derate on delays, which leaves checks alone, makes them whole.
-    create_clock -name clk_mc -period 909 [get_ports clk_mc]
+    set period $::env(READBACK_PERIOD_PS)
+    set high [expr {$period / 2.0}]
+    create_clock -name clk_mc -period $period [get_ports clk_mc]
     set_propagated_clock [get_clocks clk_mc]
-    create_clock -name mesh_clk_mc -period 909 -waveform {0 454.5} [get_ports mesh_clk]
-    create_clock -name scheduler_clk_dfi -period 1818 -waveform {0 454.5} [get_ports scheduler_clk]
-    create_clock -name ring_clk_cfg -period 3636 -waveform {0 454.5} [get_ports ring_clk]
+    create_clock -name mesh_clk_mc -period $period -waveform [list 0 $high] [get_ports mesh_clk]
+    create_clock -name scheduler_clk_dfi -period [expr {2 * $period}] -waveform [list 0 $high] [get_ports scheduler_clk]
+    create_clock -name ring_clk_cfg -period [expr {4 * $period}] -waveform [list 0 $high] [get_ports ring_clk]
     set_clock_latency [dict get $insertion clk_mc] [get_clocks mesh_clk_mc]
     set_clock_latency [dict get $insertion clk_dfi] [get_clocks scheduler_clk_dfi]
     set_clock_latency [dict get $insertion clk_cfg] [get_clocks ring_clk_cfg]
@@ -411,7 +413,7 @@ if {$step eq "liberty"} {
         if {[dict exists $flat $name]} { lappend ports $port }
     }
     constrain_ports_at_clk_mc $ports
-    set model [port_figures $ports 909]
+    set model [port_figures $ports $period]
     set compared 0
     set worst {}
     set rows {}

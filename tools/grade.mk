@@ -50,3 +50,18 @@ grade-release: grade-views
 # The README's picture of 2.0's final layout.
 grade-picture: grade-layout
 	$(GRADE_MAKE) LAYOUT_PICTURE=doc/layout_2.0.png layout-picture
+
+# Setup slack at SS by path class, after placement with ideal clocks and on the routed layout, with sign-off's
+# parasitics where a whole sign-off run left them.
+CLASS_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(GRADE_SDC) laypnr -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl
+
+.PHONY: grade-path-classes
+grade-path-classes:
+	mkdir -p $(GRADE_REPORT_DIR)
+	ODB=$(GRADE_FLOW)/place.odb STAGE=place REPORT=$(GRADE_REPORT_DIR)/path_classes_place.txt $(CLASS_LAYOUT) \
+	  > $(GRADE_REPORT_DIR)/path_classes_place.log 2>&1 || { tail -n 20 $(GRADE_REPORT_DIR)/path_classes_place.log; exit 1; }
+	spef=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef; test -f $$spef || spef=$(GRADE_FLOW)/final.spef; \
+	  ODB=$(GRADE_FLOW)/final.odb STAGE=routed SPEF=$$spef REPORT=$(GRADE_REPORT_DIR)/path_classes_final.txt \
+	  $(CLASS_LAYOUT) > $(GRADE_REPORT_DIR)/path_classes_final.log 2>&1 || \
+	  { tail -n 20 $(GRADE_REPORT_DIR)/path_classes_final.log; exit 1; }
+	cat $(GRADE_REPORT_DIR)/path_classes_place.txt $(GRADE_REPORT_DIR)/path_classes_final.txt

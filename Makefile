@@ -77,7 +77,7 @@ SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.tx
 # make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to 14 GB, and three side by
 # side ran out of memory in r14, so at most two run at once.
 signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth
-	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports)
+	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports grade-path-classes)
 
 signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -282,7 +282,7 @@ grade-reports:
 
 # make signoff-2.0 builds and signs off the grade alone.
 signoff-2.0: grade-views
-	$(call run_steps,grade-signoff-run grade-reports)
+	$(call run_steps,grade-signoff-run grade-reports grade-path-classes)
 
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is

@@ -78,6 +78,26 @@ sign-off's frozen check.
 Within 89.9 um of the patch's centre, where 1.2 took its spares, 8 NOR2, 7 OAI21 and 9 AOI21 stay free, so a further
 change at the register port of the size of 1.2 would need clusters further away.
 
+Release 2.0
+-----------
+
+Release 2.0 is the DDR5-4800 grade, built again from RTL to GDS for clk_mc at 0.833 ns (Release 2.0: DDR5-4800
+grade). It takes the slot of the 1.1 GHz block on the chip's faster part.
+
+- Pins: the same ports, pin shapes, pin order, outline and macro name as 1.0, held by ``lpc-4800``'s frozen check
+  against 1.0's final layout. The chip's wiring to the block does not change.
+- Function and registers: those of 1.2, ID 0x4C50_0320 included.
+- Views: ``views/2.0/`` holds the LEF, Liberty at SS and FF and both modes' SDC, written with the grade's constraints
+  at 0.833 ns, each corner in a session of its own, and ``make grade-views`` writes them with the GDS, netlist and
+  SPEF into ``build/lpc_4800/views``.
+- Clocks and budgets: clk_mc at 0.833 ns, clk_dfi at 1.666 ns and clk_cfg at 3.332 ns, with the same uncertainties
+  and the same port delays in nanoseconds (410 ps at the host ports, 730 ps of clk_dfi at the scheduler ports,
+  2.0 ns of clk_cfg at the register port). The block's share of each port budget shrinks by the period's difference.
+- Spares: 94 clusters within 20 um of every row, placed with the logic (Floorplan, Spare cells).
+
+The release 2.0 note says why 2.0 can also serve a DDR5-4400 channel at 1.1 GHz and what its sign-off does not show
+for that use.
+
 Views
 -----
 

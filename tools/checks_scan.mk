@@ -33,3 +33,20 @@ scan-shift: $(SCAN_WORK)/cells.v $(SCAN_WORK)/scan_probes.svh $(SCAN_NETLIST)
 # Expected to fail: it shows that the testbench catches a broken chain.
 scan-shift-broken: $(SCAN_WORK)/cells.v $(SCAN_WORK)/scan_probes.svh $(SCAN_WORK)/broken.v
 	$(SCAN_SIMULATOR) $(SCAN_WORK)/broken.v > $(SCAN_WORK)/$@.log 2>&1; status=$$?; $(SCAN_RESULT)
+
+# FOUR-STATE RESET CHECK OF A NETLIST
+# The reset check of checks.mk on the final netlist, with the kit's cell models of the scan simulation. Expected to
+# fail with +skip_div_sync, as on the RTL:
+#   make xcheck-netlist XCHECK_ARGS=+skip_div_sync
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
+XCHECK_NETLIST_DIR ?= $(SCAN_WORK)/../xcheck
+XCHECK_ARGS ?=
+
+.PHONY: xcheck-netlist
+xcheck-netlist: $(SCAN_WORK)/cells.v $(XCHECK_NETLIST)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	poppy sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -nospecify $(SCAN_WORK)/cells.v \
+	  tb/models/fakeram7_64x256.sv tb/models/fakeregfile_64x64.sv $(XCHECK_NETLIST) tests/xcheck/lpc_xcheck_tb.sv \
+	  --top lpc_xcheck_tb --seed 1 $(XCHECK_ARGS) > $(XCHECK_NETLIST_DIR)/$@.log 2>&1; status=$$?; \
+	  grep -h "^XCHECK\|rror" $(XCHECK_NETLIST_DIR)/$@.log | head -n 20; \
+	  grep -q "^XCHECK PASS" $(XCHECK_NETLIST_DIR)/$@.log && exit $$status; exit 1

@@ -275,7 +275,7 @@ grade-bench: grade-src
 grade-signoff-run: grade-views grade-synth
 	$(GRADE_MAKE) signoff-run
 
-GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%)
+GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%) xcheck-netlist
 
 grade-reports:
 	$(call run_steps_with,$(GRADE_MAKE),$(GRADE_REPORT_STEPS))

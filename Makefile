@@ -280,8 +280,8 @@ GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/
 grade-reports:
 	$(call run_steps_with,$(GRADE_MAKE),$(GRADE_REPORT_STEPS))
 
-# make signoff-2.0 builds and signs off the grade alone.
-signoff-2.0: grade-views
+# make signoff-2.0 builds and signs off the grade alone, with 1.0's layout, which its frozen check compares with.
+signoff-2.0: route grade-views
 	$(call run_steps,grade-signoff-run grade-reports grade-path-classes)
 
 # CONTINUOUS INTEGRATION

@@ -154,7 +154,8 @@ The last column takes the spread at a register as 13.9% of 269 ps, about 37 ps, 
 covers a path whose ends share the tree for about 130 ps, half the insertion, and a path that splits at the first
 branch needs about 27 ps (about 39 ps at 350 ps of insertion). Of the five worst clk_mc setup paths in the report,
 three share ``clkbuf_5_8__f__09623_``, and two end at macro clock pins and split after ``clkbuf_leaf_0__09623_`` and
-``clkbuf_2_1__f__09623_``. These figures come from the 1.x tree, and the 2.0 tree must be read again once it is built.
+``clkbuf_2_1__f__09623_``. These figures come from the 1.x tree. The routed slack of 2.0 by path class (Trial) is sign-off's, with the OCV that
+the timer applies to 2.0's own tree.
 
 The kit's tables differ from the plan's figures in these places:
 
@@ -171,7 +172,7 @@ Trial
 The trial synthesized release 1.2's RTL for 833 ps and placed it with 1.0's scripts, with scan flops, clock gates,
 OCV and the uncertainties in and the clocks ideal (run r16). Every path class met the period after placement:
 
-.. list-table:: Worst setup slack at SS by path class (ps), placed (r16) and routed with sign-off's parasitics (r17)
+.. list-table:: Worst setup slack at SS by path class (ps), placed (r16) and routed with sign-off's parasitics (r18)
    :header-rows: 1
 
    * - Path class
@@ -180,31 +181,31 @@ OCV and the uncertainties in and the clocks ideal (run r16). Every path class me
      - What set it
    * - clk_mc register to register
      - +36.7
-     - ROUTED_MC
+     - +55.1
      - Synthesis mapped for 833 ps
    * - From SRAM and register-file outputs
      - +393.3
-     - ROUTED_FROM_MACRO
-     - Short wires from the macros to their read registers
+     - +347.9
+     - Read registers beside their macros
    * - To SRAM and register-file inputs
      - +19.6
-     - ROUTED_TO_MACRO
+     - +67.0
      - The staging banks' chip enables, repaired after the tree
    * - Host ports (in, out)
      - +116.7, +169.5
-     - ROUTED_HOST
-     - Port registers at the west edge
+     - +83.4, +163.3
+     - ``host_rdata_ready`` into the enables of the return path's clock gates; ``host_req_ready``
    * - Scheduler ports (in, out)
      - +474.7, +711.5
-     - ROUTED_SCH
-     - 881 ps of share
+     - +343.2, +697.0
+     - 881 ps of share; ``sch_rd_id`` into the sequencer's data-valid register
    * - clk_mc to clk_dfi, clk_cfg
      - +244.5, +216.6
-     - ROUTED_MC_DIV
+     - +249.7, +219.1
      - Whole clk_dfi and clk_cfg periods less one clk_mc period
    * - clk_dfi to clk_mc
      - +101.1
-     - ROUTED_DFI_MC
+     - +101.9
      - One clk_mc period, from the sequencer's read-data registers
 
 The plan had expected the trial at -30 to -40 ps, from 1.2's +44.4 ps between flops at 0.909 ns less 76 ps. Placed at
@@ -216,11 +217,12 @@ plan, no placement change and no pipeline register.
 Threshold-voltage plan
 ----------------------
 
-The plan is 1.0's. LVT is the base and gives the registers and the clock tree's leaves, and synthesis and the timing
-repairs take SLVT only for a path that misses the period with LVT. No RVT cell is used. The share is counted on the
-final DEF by ``scripts/slvt_share.py``, without macros, taps and fill: SLVT_SHARE of instances in 2.0, against 2.96%
-in 1.2 and the specification's 28%. The rise comes from synthesis at 833 ps, and most of the SLVT cells lie in the
-decompressor, the compressor and the staging buffer (1,899, 1,763 and 1,087 of 8,479).
+The plan is 1.0's. LVT is the base and gives the registers, the clock tree is built of SLVT buffers as in 1.0, and
+synthesis and the timing repairs take SLVT for logic only where a path misses the period with LVT. No RVT cell is
+used. The share is counted on the final DEF by ``scripts/slvt_share.py``, without macros, taps and fill: 9.01% of the
+instances of 2.0 (8,479 of 94,125), against 2.96% in 1.2 and the specification's 28%. The rise comes from synthesis
+at 833 ps, and most of the SLVT cells lie in the decompressor, the compressor and the staging buffer (1,899, 1,763
+and 1,087 of 8,479).
 
 Grade patches
 -------------

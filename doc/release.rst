@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``lpc`` is commit ``e4ea307``. It is the DDR5-4800 grade: release 1.2's function and registers
+(ID 0x4C50_0320) built again from RTL to GDS for clk_mc at 0.833 ns, clk_dfi at 1.666 ns and clk_cfg at 3.332 ns, in
+the outline, pins and pin order of 1.0 (Release 2.0: DDR5-4800 grade). The grade's RTL is 1.2's with no patch, frozen
+at ``7563204`` after the placed trial met the period at every path class (run r16). Its bench is 1.2's with one patch
+that prints the scheduler model's 40 ns round-trip bound.
+
+Run r17, the first sign-off of ``lpc-4800`` with ``--record``, wrote its record and failed on the slew of one net
+behind test_mode, which the grade's timing ECO now repairs. Run r18, ``make signoff`` on a clean checkout of
+``e4ea307`` under the release bars, ended in one pass (173 minutes) with the GDS of 1.0, 1.1 and 1.2 equal to their
+committed digests and SIGNOFF PASS for ``lpc``, ``lpc-eco``, ``lpc-metal`` and ``lpc-4800``, the last with 31 checks,
+frozen, rebuilt, goals and record among them. Every project report passed on 2.0's database (13 of 13), and the
+figures are in the README and ``doc/reports/signoff_r18.txt``. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - Bench change
+     - ``grade/4800/lpc_tb.patch``, ``grade/4800/design.json``
+     - Applied after 1.2's patches by ``make grade-src`` to a copy in ``build/lpc_4800/src``
+   * - Constraints
+     - ``constraints/lpc_4800_func.sdc``; ``constraints/lpc_shift.sdc``
+     - 1.0's functional constraints at the grade's periods; shift mode as in 1.0
+   * - Flow
+     - ``tools/grade.mk``; ``grade/4800/flow/place.tcl``, ``spares.tcl``, ``eco.tcl``; 1.0's other stage scripts
+     - The grade's make builds it by 1.0's rules in ``build/lpc_4800``; no 1.x stage reads these files
+   * - Sign-off configuration
+     - ``signoff/lpc_4800.toml``, with the locked ``signoff/lpc_4800.limits.toml``
+     - A frozen table against 1.0's final layout (ports, pins, pin order, outline), its own record
+   * - Released views
+     - ``views/2.0/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make grade-release``; ``lpc-4800``'s ``rebuilt`` check holds them equal to the rebuilt views
+   * - Built, not committed
+     - ``build/lpc_4800/views/lpc.gds``, ``lpc.v``, ``lpc.spef``
+     - GDS, netlist and SPEF of the grade's layout
+   * - Reports
+     - ``doc/reports/signoff_r18.txt``, ``clock_2.0.txt``, ``clock_slew_2.0.txt``, ``path_groups_2.0.txt``,
+       ``path_classes_2.0.txt``
+     - Excerpts of r18
+   * - Digests of the released GDS of 1.x
+     - ``views/lpc_gds.digest``, ``views/1.1/lpc_gds.digest``, ``views/1.2/lpc_gds.digest``
+     - Compared with the rebuilt GDS by ``make gds-digests`` in ``make signoff`` (review case G4)
+
 Release 1.2
 -----------
 
@@ -52,6 +100,101 @@ and were repeated in the same checkout.
        ``clock_slew_1.2.txt``, ``path_groups_1.2.txt``, ``signoff_r14.txt``; ``patch_1.2.txt``,
        ``signoff_r15.txt``
      - Excerpts of r14; excerpts of r15
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r15 (``runs/r15_release_metal.rst``, ``doc/reports/signoff_r15.txt``): ``make signoff``
+on a clean checkout of ``8b18ea0``, in one pass of 140 minutes. It rebuilt 1.0 and 1.1, checked 1.1's placement
+against the digest and ran the metal ECO. It then ran sign-off of ``lpc``, ``lpc-eco`` and ``lpc-metal`` under the
+release bars, two at a time, with the records of r09, r11 and r13 compared, and the project's reports on the
+databases of 1.1 and 1.2. ``8b18ea0`` holds the design, patches, scripts and views of ``570b1c5``, on which r14 gave
+the same figures. It adds the patch reports, and it runs at most two sign-off runs at once, since r14's three side
+by side ran out of memory.
+
+Timing is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate* rests on the SRAM and
+register-file views, which are typical only. For them the constraints derate the macros' delays by 0.90 and 1.10 and
+their setup and hold checks by 1.10 at every corner. The figures of 1.1 follow below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (1.2)
+     - Source
+   * - clk_mc 909 ps, setup at SS with 5% OCV
+     - +48.6 ps WNS (func), at a register-file input (estimate); +44.4 ps between flops; clk_mc to clk_cfg
+       +136.7 ps; shift met by 4.82 ns
+     - sign-off ``slack``; path-group table (``doc/reports/path_groups_1.2.txt``)
+   * - Hold at SS and FF, both modes
+     - +7.4 ps WNS at FF, at an SRAM data input (estimate); +23.7 ps at SS between flops. The path-group table
+       reads +3.4 ps at FF, also at an SRAM pin (estimate)
+     - sign-off ``slack``; path-group table
+   * - Insertion clk_mc at most 350 ps, clk_dfi and clk_cfg at most 420 ps (SS)
+     - mean 269.1 ps (latest 291.5), 264.7 ps (270.7), 267.8 ps (274.1, the new sink)
+     - clock report at SS (``doc/reports/clock_SS_1.2.txt``)
+   * - Skew at most 80 ps, within each clock and across clk_mc and clk_dfi
+     - 41.3, 28.1 and 10.1 ps; 48.9 ps across clk_mc and clk_dfi at SS, 33.1 ps at FF
+     - clock reports at SS and FF
+   * - New clock sink on an ungated clk_cfg leaf (review case M3)
+     - ``spare_5_1_flop_1`` on ``clknet_leaf_5__09625_``, arrival 274.1 ps at SS and 176.9 ps at FF
+     - clock reports in both modes
+   * - Insertion and skew in shift mode (clk_scan, no insertion target)
+     - 19,746 sinks: mean 266.9 ps (latest 289.8), skew 48.9 ps at SS; mean 170.3 ps (185.7), skew 33.1 ps at FF
+     - clock report in shift mode (``doc/reports/clock_shift_1.2.txt``)
+   * - Clock slew at most 74 ps on every clock-tree pin (constraints)
+     - 70.1 ps at SS, 58.6 ps at FF, in func and shift, over 21,921 pins (the 169 tied clock pins of spare flops left out)
+     - clock slew report (``doc/reports/clock_slew_1.2.txt``)
+   * - SLVT share at most 28% of instances
+     - 2.96% (2,811 of 95,010)
+     - ``scripts/slvt_share.py``
+   * - Die area at most 90,000 um2
+     - 90,000 um2 (300 x 300 um)
+     - sign-off ``goals``
+   * - Write and read throughput at most 4.0 clk_mc cycles a pair; write latency at most 12; second fetch at most 6
+     - 4.0 and 4.0; 7; 2
+     - bench ``test=workload``, ``test=latency``
+   * - Static IR drop at most 3% a rail
+     - 1.24% VDD (8.7 mV), 1.59% VSS (11.1 mV) (estimate); ``make ir`` 0.67% and 1.04%
+     - sign-off ``ir`` with the bump sources
+   * - Power
+     - 142.5 mW with the workload's activity at TT (estimate)
+     - sign-off ``power``
+   * - Coverage at least 90% of lines and branches; mutants
+     - 100% (779 of 779) and 100% (394 of 394); 30 of 30, 20 of 20 in control logic
+     - sign-off ``coverage`` and ``mutants`` on the patched RTL
+   * - Frozen against 1.1: ports, pins, pin order, outline, clock tree, base layers, V5 to M9
+     - No change but the listed clock sink ``spare_5_1_flop_1``
+     - sign-off ``frozen``
+   * - ECO goals: no cell added, removed, resized or moved; nets rerouted at most 132
+     - 0, 0, 0, 0; 128
+     - sign-off ``goals``
+   * - Masks to remake (metal layers only, M6 to M9 and their vias held)
+     - V1, M2, V2, M3, V3, M4, V4, M5; no base layer differs, the placement matches 1.1's digest
+     - ``make metal-masks``, ``make metal-digest`` (``doc/reports/masks_1.2.txt``)
+
+The change left setup at SS at +48.6 ps and hold at FF at +7.4 ps, both at macro pins. The worst clk_mc to clk_cfg
+path lost 1.4 ps (+138.1 to +136.7 ps), from the new loads on counter_q[2:0]. The new paths themselves have 2.61 ns
+of setup slack at SS. Their hold is set by the scan path between two counter flops whose QN net the patch taps
+(+57.8 ps at SS, +24.5 ps at FF). Their largest slew is 235.0 ps at SS, under the library's 320 ps. These figures
+come from r15's patch reports on sign-off's parasitics (``doc/reports/patch_1.2.txt``, Release 1.2 note).
+
+.. image:: metal_spares.png
+   :width: 320
+   :alt: The 12 spare clusters that release 1.2 uses and the nets of its patch
+
+Power and drop of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAM views give leakage only, so the specification assumes 4 mW for each 64x256 macro and 1 mW for each 64x64
+macro, 58 mW in all. Sign-off adds that figure to each macro's own library power under the workload's activity at TT,
+so its macro share (114.8 mW: 58 mW assumed and 56.8 mW from the views) holds the assumption plus what the views give.
+The drop that sign-off reads with the bump sources rests on that power.
+
+``make ir`` is the flow's own estimate on the same final grid and sources. It gives 0.67% on VDD and 1.04% on VSS on
+the databases of 1.1 and 1.2, from 85.8 mW at SS with the timer's default activity and the specification's 58 mW on the
+macros alone. Both leave out the pads that would reach into the notch, and sign-off's figures are higher because its
+power is.
 
 Release 1.1
 -----------

@@ -59,3 +59,8 @@ The target was started twice before on this checkout's line and stopped by hand 
 1.0's flow ran, because the same reports run on the working build had shown two faults that would have failed the
 grade's steps: the clock slew recipe's shell syntax (``0324617``) and the view read-back, which took 909 ps as the
 period (``e4ea307``). Neither fault touched a design, a layout or a sign-off run.
+
+Afterwards the same checkout was brought to ``6df65bc`` and ran ``make signoff-2.0``, which found every database and
+view up to date and signed off the grade alone: SIGNOFF PASS for ``lpc-4800`` (31 checks, figures equal to the first
+run's), 14 of 14 reports on 2.0's database with the reset check of the final netlist, and the slack by path class, in
+64 minutes. The machine's memory in use peaked at 25.1 GB, while CI ran beside it for its first 13 minutes.

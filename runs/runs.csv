@@ -17,3 +17,4 @@ r15_release_metal,8b18ea0,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,releas
 r16_trial_4800,7563204,route,300,94125,45.7,0.0,7.6,0,0,14467,56.3,DDR5-4800 grade at 0.833 ns: placed +19.6 ps at SS with every path class met and no RTL patch (freeze); flow figures after the timing ECO; 94 spare clusters within 20 um
 r17_record_4800,058591d,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,lpc-4800 sign-off with --record; SIGNOFF FAIL on electrical alone (slew 325 ps at SS on a net behind test_mode); record written; WNS and hold from the sign-off slack check (hold at an SRAM pin; estimate)
 r18_release_4800,e4ea307,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,release 2.0 with 1.0 to 1.2: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 with records compared; 13 + 17 + 13 reports pass; 173 min; peak 44.9 GB in use
+r18b_signoff_2.0,6df65bc,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,make signoff-2.0 on the built r18 checkout: SIGNOFF PASS lpc-4800 with record compared; 14 reports and path classes pass; 64 min; peak 25.1 GB in use beside CI

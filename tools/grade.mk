@@ -8,18 +8,22 @@ GRADE_SYNTH_DIR := $(GRADE_ROOT)/synth
 GRADE_FLOW := $(GRADE_ROOT)/flow
 GRADE_VIEWS := $(GRADE_ROOT)/views
 GRADE_SDC := constraints/lpc_4800_func.sdc
-GRADE_SETTINGS := grade/4800/flow
-GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/4800/design.json"))["files"]))')
+GRADE_DESIGN ?= grade/4800/design.json
+GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+GRADE_RELEASE_DIR ?= views/2.0
+GRADE_PICTURE ?= doc/layout_2.0.png
 
-# Stage scripts of the grade's own, where they exist, and 1.0's otherwise.
-grade_script = $(or $(wildcard $(GRADE_SETTINGS)/$(1).tcl),flow/$(1).tcl)
+# Stage scripts of the grade's own, where they exist, and 1.0's otherwise. Release 2.1 puts its own settings
+# ahead of the grade's.
+GRADE_SETTINGS ?= grade/4800/flow
+grade_script = $(or $(firstword $(wildcard $(addsuffix /$(1).tcl,$(GRADE_SETTINGS)))),flow/$(1).tcl)
 GRADE_SYNTH_SCRIPT = $(or $(wildcard tools/synth_4800.tcl),tools/synth.tcl)
 GRADE_SCRIPTS = SYNTH_SCRIPT=$(GRADE_SYNTH_SCRIPT) FLOORPLAN_TCL=$(call grade_script,floorplan) \
   PLACE_TCL=$(call grade_script,place) CTS_TCL=$(call grade_script,cts) ROUTE_TCL=$(call grade_script,route) \
   ECO_TCL=$(call grade_script,eco) FINISH_TCL=$(call grade_script,finish) \
-  FLOORPLAN_SCRIPTS="$(call grade_script,floorplan) flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(GRADE_SETTINGS)/floorplan_*.tcl)" \
-  PLACE_SCRIPTS="$(call grade_script,place) flow/scan_stitch.tcl $(wildcard $(GRADE_SETTINGS)/spares.tcl)" \
-  FLOORPLAN_SETTINGS="$(wildcard flow/*.tcl) $(wildcard $(GRADE_SETTINGS)/*.tcl)"
+  FLOORPLAN_SCRIPTS="$(call grade_script,floorplan) flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(addsuffix /floorplan_*.tcl,$(GRADE_SETTINGS)))" \
+  PLACE_SCRIPTS="$(call grade_script,place) flow/scan_stitch.tcl $(firstword $(wildcard $(addsuffix /spares.tcl,$(GRADE_SETTINGS))))" \
+  FLOORPLAN_SETTINGS="$(wildcard flow/*.tcl) $(wildcard $(addsuffix /*.tcl,$(GRADE_SETTINGS)))"
 
 # The macros' assumed power, scaled with the clock as the grade's limits state.
 GRADE_MACRO_POWER = fakeram7_64x256 4.4 fakeregfile_64x64 1.1
@@ -45,11 +49,11 @@ grade-views: grade-src
 	$(GRADE_MAKE) route views
 
 grade-release: grade-views
-	$(GRADE_MAKE) RELEASE_DIR=views/2.0 views-release
+	$(GRADE_MAKE) RELEASE_DIR=$(GRADE_RELEASE_DIR) views-release
 
-# The README's picture of 2.0's final layout.
+# The README's picture of the grade's final layout.
 grade-picture: grade-layout
-	$(GRADE_MAKE) LAYOUT_PICTURE=doc/layout_2.0.png layout-picture
+	$(GRADE_MAKE) LAYOUT_PICTURE=$(GRADE_PICTURE) layout-picture
 
 # Setup slack at SS by path class, after placement with ideal clocks and on the routed layout, with sign-off's
 # parasitics where a whole sign-off run left them.
@@ -65,3 +69,27 @@ grade-path-classes:
 	  $(CLASS_LAYOUT) > $(GRADE_REPORT_DIR)/path_classes_final.log 2>&1 || \
 	  { tail -n 20 $(GRADE_REPORT_DIR)/path_classes_final.log; exit 1; }
 	cat $(GRADE_REPORT_DIR)/path_classes_place.txt $(GRADE_REPORT_DIR)/path_classes_final.txt
+
+# POWER BREAKDOWN
+# The routed database's power by class, from the activity and the typical parasitics of the grade's last whole
+# sign-off run, compared with that run's power figures.
+.PHONY: power-breakdown power-breakdown-demo
+power-breakdown:
+	mkdir -p $(GRADE_REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(GRADE_FLOW)/final.odb SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/TT.spef \
+	  SDC=$(GRADE_SDC) ACTIVITY=$(GRADE_SIGNOFF_OUT)/activity/activity.tcl TABLE=$(GRADE_REPORT_DIR)/power_breakdown.tsv \
+	  laypnr -threads $(CHECK_THREADS) -exit scripts/power_breakdown.tcl > $(GRADE_REPORT_DIR)/power_breakdown.log 2>&1 \
+	  || { tail -n 20 $(GRADE_REPORT_DIR)/power_breakdown.log; exit 1; }
+	python3 scripts/power_breakdown.py $(GRADE_REPORT_DIR)/power_breakdown.tsv --macro-power $(GRADE_MACRO_POWER) \
+	  --signoff-report $(GRADE_SIGNOFF_OUT)/report.json --output $(GRADE_REPORT_DIR)/power_breakdown.txt
+
+# The breakdown is seen to fail once, on an activity file without the lines of the macros' clock pins.
+POWER_DEMO_DIR ?= $(GRADE_ROOT)/checks/power_demo
+power-breakdown-demo:
+	mkdir -p $(POWER_DEMO_DIR)
+	grep -v 'u_macro\.\(clk\|rclk\|wclk\))"' $(GRADE_SIGNOFF_OUT)/activity/activity.tcl > $(POWER_DEMO_DIR)/activity.tcl
+	status=0; PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(GRADE_FLOW)/final.odb SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/TT.spef \
+	  SDC=$(GRADE_SDC) ACTIVITY=$(POWER_DEMO_DIR)/activity.tcl TABLE=$(POWER_DEMO_DIR)/power_breakdown.tsv \
+	  laypnr -threads $(CHECK_THREADS) -exit scripts/power_breakdown.tcl > $(POWER_DEMO_DIR)/power_breakdown.log 2>&1 \
+	  || status=$$?; test $$status -eq 2
+	grep "power_breakdown: .*u_macro/.*clk has no density in the activity file" $(POWER_DEMO_DIR)/power_breakdown.log

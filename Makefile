@@ -72,18 +72,19 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off the four releases: the rebuilt GDS of 1.0, 1.1 and 1.2 against their committed digests,
-# the sign-off runs of 1.0, 1.1, 1.2 and 2.0, then the project's reports on the databases of 1.1, 1.2 and 2.0.
-# make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to 14 GB, and three side by
-# side ran out of memory in r14, so at most two run at once.
-signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth
-	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports grade-path-classes)
+# make signoff signs off the five releases: the rebuilt GDS of 1.0, 1.1, 1.2 and 2.0 against their committed
+# digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0 and 2.1, then the project's reports on the databases of 1.1, 1.2,
+# 2.0 and 2.1. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to 14 GB, and
+# three side by side ran out of memory in r14, so at most two run at once.
+signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth lp-views lp-synth
+	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports grade-path-classes lp-reports \
+	  lp-path-classes)
 
 signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-all:
-	$(MAKE) --no-print-directory -j 2 signoff-run eco-signoff-run metal-signoff-run grade-signoff-run
+	$(MAKE) --no-print-directory -j 2 lp-signoff-run signoff-run eco-signoff-run metal-signoff-run grade-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -216,13 +217,15 @@ metal-check-demos:
 # layer over all that the top cell draws, and one for the places of the macros, whose cells are empty. A wire moved
 # on any layer fails it, where the placement digest, the views and the records would still pass. make
 # gds-digest-write writes the digests of a new release.
-GDS_RELEASES = 1.0 1.1 1.2
+GDS_RELEASES = 1.0 1.1 1.2 2.0
 RELEASED_GDS_1.0 = $(FINAL_GDS)
 RELEASED_GDS_1.1 = $(ECO_FLOW)/final.gds
 RELEASED_GDS_1.2 = $(METAL_FLOW)/final.gds
+RELEASED_GDS_2.0 = build/lpc_4800/flow/final.gds
 GDS_DIGEST_1.0 = views/lpc_gds.digest
 GDS_DIGEST_1.1 = views/1.1/lpc_gds.digest
 GDS_DIGEST_1.2 = views/1.2/lpc_gds.digest
+GDS_DIGEST_2.0 = views/2.0/lpc_gds.digest
 GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py --top $(DESIGN_NAME)
 GDS_CHECKS = $(addprefix gds-digest-check-,$(GDS_RELEASES))
 
@@ -239,6 +242,7 @@ gds-digest-write:
 	$(GDS_WRITE) --gds $(RELEASED_GDS_1.0) --out $(GDS_DIGEST_1.0)
 	$(GDS_WRITE) --gds $(RELEASED_GDS_1.1) --out $(GDS_DIGEST_1.1)
 	$(GDS_WRITE) --gds $(RELEASED_GDS_1.2) --out $(GDS_DIGEST_1.2)
+	$(GDS_WRITE) --gds $(RELEASED_GDS_2.0) --out $(GDS_DIGEST_2.0)
 
 # The check is seen to fail once, on 1.0's GDS with one M3 box of the top cell moved by 0.036 um: M3 alone differs.
 GDS_DEMO_DIR ?= build/checks/gds_demo
@@ -275,7 +279,7 @@ grade-bench: grade-src
 grade-signoff-run: grade-views grade-synth
 	$(GRADE_MAKE) signoff-run
 
-GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%) xcheck-netlist
+GRADE_REPORT_STEPS = $(ECO_REPORT_STEPS:$(ECO_REPORT_DIR)/%=$(GRADE_REPORT_DIR)/%) xcheck-netlist power-breakdown
 
 grade-reports:
 	$(call run_steps_with,$(GRADE_MAKE),$(GRADE_REPORT_STEPS))
@@ -283,6 +287,27 @@ grade-reports:
 # make signoff-2.0 builds and signs off the grade alone, with 1.0's layout, which its frozen check compares with.
 signoff-2.0: route grade-views
 	$(call run_steps,grade-signoff-run grade-reports grade-path-classes)
+
+# RELEASE 2.1: POWER RECOVERY ON THE GRADE
+# The power patches in grade/4800_lp go on top of the grade's, in a copy of their own, and 2.1 is built again from
+# RTL to GDS by the grade's rules, with its own stage settings ahead of the grade's. Each lp- target is the grade-
+# target of the same name in that make.
+LP_ROOT ?= build/lpc_4800_lp
+LP_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard grade/4800_lp/*.patch))
+LP_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(LP_ROOT) GRADE_PATCHES="$(LP_PATCHES)" \
+  GRADE_DESIGN=grade/4800_lp/design.json GRADE_SETTINGS="grade/4800_lp/flow grade/4800/flow" \
+  GRADE_CONFIG=signoff/lpc_4800_lp.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-4800-lp \
+  GRADE_RELEASE_DIR=views/2.1 GRADE_PICTURE=doc/layout_2.1.png
+LP_TARGETS = lp-src lp-rtl-check lp-bench lp-synth lp-place lp-layout lp-views lp-release lp-picture \
+  lp-signoff-run lp-reports lp-path-classes
+
+.PHONY: $(LP_TARGETS) signoff-2.1
+$(LP_TARGETS): lp-%:
+	$(LP_MAKE) grade-$*
+
+# make signoff-2.1 builds and signs off 2.1 alone, with 1.0's layout for its frozen check.
+signoff-2.1: route lp-views
+	$(call run_steps,lp-signoff-run lp-reports lp-path-classes)
 
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is

@@ -23,29 +23,68 @@ proc is_register_clock {term} {
     expr {[[$term getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}
 }
 
+proc is_macro_clock {term} {
+    expr {[[$term getInst] isBlock] && [[$term getMTerm] getName] in {clk rclk wclk}}
+}
+
+# MACRO CLOCK GATES
+# A gate that clocks a macro pin is moved beside that pin, outside the
+# macro's halo, so that the gated net and its buffer stay short.
+set gate_offset 3.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+        if {![is_macro_clock $term]} continue
+        set pin [$term getBBox]
+        set macro [[$term getInst] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+            set x [expr {$x - int($gate_offset * $dbu) - [[$inst getMaster] getWidth]}]
+        } else {
+            set x [expr {$x + int($gate_offset * $dbu)}]
+        }
+        $inst setLocation $x $y
+        puts "moved macro clock gate [$inst getName] beside [[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+}
+
 # SMALL GATED NETS
 # The tree builder leaves a clock gate that drives ten registers or fewer
 # with no buffer behind it. Each such gate gets one before the build, kept
-# through it, so that the tree is balanced with the buffer in place.
+# through it, so that the tree is balanced with the buffer in place. A
+# macro clock pin counts as a register. A gate alone gives too slow an edge
+# into one, so its buffer is larger.
 proc small_gated_nets {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
-        set registers 0
+        set sinks 0
         foreach term [$net getITerms] {
-            if {[is_register_clock $term]} { incr registers }
+            if {[is_register_clock $term] || [is_macro_clock $term]} { incr sinks }
         }
-        if {$registers > 0 && $registers <= 10} { lappend found $net }
+        if {$sinks > 0 && $sinks <= 10} { lappend found $net }
     }
     return $found
 }
 
+proc drives_macro_clock {net} {
+    foreach term [$net getITerms] {
+        if {[is_macro_clock $term]} { return 1 }
+    }
+    return 0
+}
+
 foreach net [small_gated_nets] {
-    set_dont_touch [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] \
+    set cell [expr {[drives_macro_clock $net] ? "BUFx6f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+    set_dont_touch [insert_buffer -buffer_cell $cell -net [$net getName] \
         -buffer_name clkbuf_gate -net_name clknet_gate]
-    puts "buffered gated clock net [$net getName]"
+    puts "buffered gated clock net [$net getName] with $cell"
 }
 
 # TREE
@@ -57,7 +96,7 @@ foreach net [small_gated_nets] {
 # edges after routing (run r07).
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none
 if {[llength [small_gated_nets]] > 0} {
-    error "clock gates drive registers with no buffer: [lmap net [small_gated_nets] {$net getName}]"
+    error "clock gates drive registers or macro clock pins with no buffer: [lmap net [small_gated_nets] {$net getName}]"
 }
 
 # SCAN ENABLE

@@ -307,6 +307,16 @@ foreach row [lrange [lsort -real -decreasing -index 0 $entries] 0 9] {
     lassign $row slew limit name kind cell
     lappend lines [format "    %7.1f %7.1f  %-9s %-26s %s" $slew $limit $kind $cell $name]
 }
+lappend lines ""
+lappend lines "Macro clock pins"
+lappend lines [format "    %7s %7s  %-26s %-26s %s" slew limit driver cell pin]
+foreach row [lsort -index 2 $entries] {
+    lassign $row slew limit name kind cell
+    if {$kind ne "macro"} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
+    set driver_cell [expr {$driver eq "" ? "port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    lappend lines [format "    %7.1f %7.1f  %-26s %-26s %s" $slew $limit $driver_cell $cell $name]
+}
 if {[llength $over] > 0} {
     lappend lines ""
     lappend lines "Pins over the limit (worst 50)"

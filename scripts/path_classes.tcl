@@ -74,6 +74,15 @@ set sch_out [get_ports sch_* -filter "direction == output"]
 set reg_in [get_ports reg_* -filter "direction == input"]
 set reg_out [get_ports reg_* -filter "direction == output"]
 
+# Release 2.1 clocks each macro pin through a gate of its own in the macro's wrapper.
+set macro_gate_enables {}
+foreach macro $macros {
+    set wrapper [string range [get_full_name $macro] 0 end-[string length ".u_macro"]]
+    foreach gate {u_clock_gate u_write_gate u_read_gate} {
+        lappend macro_gate_enables {*}[get_pins -quiet $wrapper.$gate.u_icg/ENA]
+    }
+}
+
 # CLASSES
 # Each class is a name and the arguments that select its paths.
 set classes [list \
@@ -92,6 +101,9 @@ set classes [list \
     "clk_cfg to clk_mc" [list -from [get_clocks clk_cfg] -to [get_clocks clk_mc]] \
     "clk_dfi to clk_dfi" [list -from [get_clocks clk_dfi] -to [get_clocks clk_dfi]] \
 ]
+if {[llength $macro_gate_enables] > 0} {
+    lappend classes "to macro clock gate enables" [list -to $macro_gate_enables]
+}
 
 # SLACK BY CLASS
 set report [open $::env(REPORT).new w]

@@ -55,8 +55,8 @@ grade-release: grade-views
 grade-picture: grade-layout
 	$(GRADE_MAKE) LAYOUT_PICTURE=$(GRADE_PICTURE) layout-picture
 
-# Setup slack at SS by path class, after placement with ideal clocks and on the routed layout, with sign-off's
-# parasitics where a whole sign-off run left them.
+# Setup slack at SS by path class, after placement with ideal clocks and on the routed layout, and hold slack at FF
+# on the routed layout, with sign-off's parasitics where a whole sign-off run left them.
 CLASS_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(GRADE_SDC) laypnr -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl
 
 .PHONY: grade-path-classes
@@ -68,7 +68,12 @@ grade-path-classes:
 	  ODB=$(GRADE_FLOW)/final.odb STAGE=routed SPEF=$$spef REPORT=$(GRADE_REPORT_DIR)/path_classes_final.txt \
 	  $(CLASS_LAYOUT) > $(GRADE_REPORT_DIR)/path_classes_final.log 2>&1 || \
 	  { tail -n 20 $(GRADE_REPORT_DIR)/path_classes_final.log; exit 1; }
-	cat $(GRADE_REPORT_DIR)/path_classes_place.txt $(GRADE_REPORT_DIR)/path_classes_final.txt
+	spef=$(GRADE_SIGNOFF_OUT)/parasitics/FF.spef; test -f $$spef || spef=$(GRADE_REPORT_DIR)/extracted_FF.spef; \
+	  ODB=$(GRADE_FLOW)/final.odb STAGE=routed SPEF=$$spef CORNER=FF CHECK=hold \
+	  REPORT=$(GRADE_REPORT_DIR)/path_classes_hold_FF.txt $(CLASS_LAYOUT) > $(GRADE_REPORT_DIR)/path_classes_hold_FF.log \
+	  2>&1 || { tail -n 20 $(GRADE_REPORT_DIR)/path_classes_hold_FF.log; exit 1; }
+	cat $(GRADE_REPORT_DIR)/path_classes_place.txt $(GRADE_REPORT_DIR)/path_classes_final.txt \
+	  $(GRADE_REPORT_DIR)/path_classes_hold_FF.txt
 
 # POWER BREAKDOWN
 # The routed database's power by class, from the activity and the typical parasitics of the grade's last whole

@@ -312,20 +312,24 @@ signoff-2.1: route lp-views
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-# The releases' steps and the grade's run side by side, each in its own folders, and each stream's output is
-# shown when it ends.
+# The steps of the releases, of the grade and of release 2.1 run side by side, each in its own folders, and each
+# stream's output is shown when it ends.
 CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
 GRADE_CI_STEPS = ci-grade-signoff ci-grade-flow ci-grade-place-log ci-grade-equiv ci-grade-early ci-grade-floorplan
 
-.PHONY: ci-releases ci-grade ci-grade-signoff $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS))
+.PHONY: ci-releases ci-grade ci-lp ci-grade-signoff $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS))
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-releases ci-grade
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-releases ci-grade ci-lp
 
 ci-releases:
 	$(call run_steps,$(CI_STEPS))
 
 ci-grade:
 	$(call run_steps,$(GRADE_CI_STEPS))
+
+# Release 2.1's steps are the grade's, in 2.1's make.
+ci-lp:
+	$(LP_MAKE) ci-grade
 
 ci-signoff:
 	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff

@@ -11,14 +11,20 @@ foreach name {PLATFORM_DIR ODB SDC REPORT} {
 set platform $::env(PLATFORM_DIR)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 3}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "setup"}]
+if {$corner ni {SS FF} || $check ni {setup hold}} {
+    fail "CORNER must be SS or FF and CHECK setup or hold, not $corner and $check"
+}
+set path_delay [expr {$check eq "setup" ? "max" : "min"}]
 
-# DESIGN AT THE SLOW CORNER
+# DESIGN AT ONE CORNER
 foreach vt {LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
         # Where the kit ships two dates of a library, the platform reads the older one.
-        set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+        set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
         if {[llength $found] == 0} {
-            fail "no $group $vt SS library"
+            fail "no $group $vt $corner library"
         }
         read_liberty [lindex $found 0]
     }
@@ -107,10 +113,11 @@ if {[llength $macro_gate_enables] > 0} {
 
 # SLACK BY CLASS
 set report [open $::env(REPORT).new w]
-puts $report [format "stage %s, worst setup slack at SS by path class (ps); %d worst endpoints each" $stage $count]
+puts $report [format "stage %s, worst %s slack at %s by path class (ps); %d worst endpoints each" $stage $check \
+    $corner $count]
 puts $report [format "%-38s %9s %8s  %s" class slack failing "worst paths (start -> end)"]
 foreach {name selection} $classes {
-    set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    set paths [find_timing_paths {*}$selection -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 \
                    -sort_by_slack]
     if {[llength $paths] == 0} {
         fail "no path in class $name"
@@ -133,6 +140,6 @@ foreach {name selection} $classes {
         puts $report [format "%-38s %9s %8s  %s" "" "" "" $line]
     }
 }
-puts $report [format "%-38s %9.1f" "all paths" [sta::worst_slack -max]]
+puts $report [format "%-38s %9.1f" "all paths" [sta::worst_slack -$path_delay]]
 close $report
 file rename -force $::env(REPORT).new $::env(REPORT)

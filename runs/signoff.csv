@@ -33,6 +33,23 @@ lpc-4800,setup_slack_ns,0.054896
 lpc-4800,synth_cells,68907
 lpc-4800,timed_endpoints,108522
 lpc-4800,wire_length_um,1.32858e+06
+lpc-4800-lp,bench_read_cycles_per_pair,4
+lpc-4800-lp,bench_second_fetch_cycles,2
+lpc-4800-lp,bench_write_cycles_per_pair,4
+lpc-4800-lp,bench_write_latency_cycles,7
+lpc-4800-lp,cell_area_um2,14401.6
+lpc-4800-lp,core_area_um2,87488.7
+lpc-4800-lp,die_area_um2,90000
+lpc-4800-lp,excepted_endpoints,34
+lpc-4800-lp,exceptions,11
+lpc-4800-lp,hold_slack_ns,0.006354
+lpc-4800-lp,max_delays_ns,5.831
+lpc-4800-lp,period_ns,0.833
+lpc-4800-lp,power_mw,116.222
+lpc-4800-lp,setup_slack_ns,0.039962
+lpc-4800-lp,synth_cells,68243
+lpc-4800-lp,timed_endpoints,108576
+lpc-4800-lp,wire_length_um,1.29307e+06
 lpc-eco,bench_read_cycles_per_pair,4
 lpc-eco,bench_second_fetch_cycles,2
 lpc-eco,bench_write_cycles_per_pair,4

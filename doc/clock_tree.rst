@@ -22,6 +22,11 @@ Structure
   clock pin reached through a built tree. Such a gate gets one clock buffer before the build, kept through it, so
   that the branch is balanced with the buffer in place. In the current netlist this is ``u_staging.u_slot_gate`` (6
   registers). The script stops if a gate still drives registers directly after the build.
+- Release 2.1 clocks each macro clock pin through a gate of its own in the macro's wrapper. The script moves each
+  such gate beside its macro's clock pin, 3 um outside the halo, and counts macro clock pins (clk, rclk, wclk) as
+  registers in the rule above. A gated net with a macro pin gets a BUFx6f, because the gate alone would give an edge
+  of 133 to 144 ps into the pin at SS against the 74 ps limit (review case P1). The check after the build covers
+  these nets too. In 1.x and 2.0 no gate drives a macro pin, and these rules find nothing.
 - ``scan_en`` keeps the buffer tree that placement gave it. Functional mode holds scan_en by case analysis, so no
   repair looks at its net, and the script stops if the port drives more than 16 scan enables itself.
 

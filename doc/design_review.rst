@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by reading al
 kind of failure: ordinary operation, then limits, errors and mode changes, then budgets. A second reading of the plan
 later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`` added cases T1 to T8, and a
 reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 as built added E5 to E7, and a
-reading of the release 1.2 plan added cases M1 to M3, and a reading of the release 2.0 plan, the DDR5-4800 grade,
-added cases G1 to G5. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+reading of the release 1.2 plan added cases M1 to M3, a reading of the release 2.0 plan, the DDR5-4800 grade,
+added cases G1 to G5, and a reading of the release 2.1 plan, power recovery on the grade, added case P1. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -277,3 +277,14 @@ named by their plusargs (Verification).
        period, and the grade's bench patch prints it in every run
      - Bench runs ``test=workload`` and ``test=latency`` of ``lpc-4800``: bound 24 cycles, 4.0 read and write cycles a
        pair
+   * - P1
+     - medium
+     - The macro gate is the project's clock gate wrapper, an ICGx2 SLVT cell. Driving a macro clock pin of 25 fF and
+       its wire at SS from a 40 to 60 ps input edge, it gives a 133 to 144 ps edge against the 74 ps clock slew limit,
+       so all 18 macro clock pins would fail. The clock-tree script buffered only gated nets of 1 to 10 register
+       clock pins, so a gated net to one macro pin stayed unbuffered and its check after the build did not see it
+     - Each macro gate drives its clock pin through one clock buffer, BUFx6f or larger. The clock-tree script's rule
+       for small gated nets counts macro clock pins (clk, rclk, wclk), gives those nets a BUFx6f, and its check after
+       the build covers them. The enable budget counts the gate and the buffer, about 57 ps at SS
+     - Clock slew report at SS and FF in both modes on 2.1's database, with the 18 macro clock pins listed (at most
+       31.7 ps at SS, run r19, and in ``make signoff``); sign-off ``electrical`` of ``lpc-4800-lp`` (run r20)

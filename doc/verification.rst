@@ -600,6 +600,21 @@ the second draw (``signoff run signoff/lpc_4800.toml --only design,mutants --see
 Its survivor is the one of 1.0 and 1.2, the clock pin of a return-queue SRAM (Not checked), and no test was added for
 it. The set-wins priority of STATUS bit 1 stays out of the bench's reach, as in 1.2.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 has no bench patch: its bench is 2.0's, locked, in the copy that ``make lp-src`` writes. On 2.1's RTL,
+with a clock gate in front of every macro clock pin, all twelve runs pass (``make lp-bench``) with 2.0's figures: 4.0
+read and 4.0 write cycles a pair, write latency 7, second fetch 2. Coverage is full and the mutant draw of sign-off
+catches 30 of 30 and 20 of 20 in control logic (run r20 and CI). The second draw (``signoff run
+signoff/lpc_4800_lp.toml --only design,mutants --seed 2``) catches 30 of 30 and 20 of 20, with two others proved
+equivalent. Its draw at the return-queue SRAM's clock pin, the survivor of 1.x and 2.0, now lands on the gate's
+output, where an inverted clock also changes the cycles in which the macro is clocked, and ``test=latency`` catches
+it. A mutant that holds a macro gate open (enable stuck at 1) was not drawn. It would change only the pins of an idle
+macro, whose model neither writes nor changes its read data when ce_in, wen_in or ren_in is low, so the bench could
+not catch it. A gate whose output stands still is caught: in the second draw, the write clock of a register file
+stuck at 1 fails ``test=latency``.
+
 Not checked
 -----------
 

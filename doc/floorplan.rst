@@ -387,3 +387,11 @@ gap clusters are named ``spare_gap_<n>_<cell>``. The script stops if the reach i
 
 The band under the notch's south edge, 24.6 um from a cluster in 1.1, is closed. The spare flops stay dont_touch, as in
 1.1, and the tree builder, which runs after them in 2.0, left them alone because their clock pins are on the tie net.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 keeps 2.0's floorplan and spare placement unchanged: outline, pins, pin order and macro places, and 94
+spare clusters, 1,128 cells, with every row point within 20.0 um of a cluster (run r19). No run gave a reason to move
+anything. The 18 macro clock gates and their buffers stand beside the macros' clock pins, in the channels in front of
+the pin edges, 3 um outside the halos.

@@ -98,6 +98,19 @@ grade). It takes the slot of the 1.1 GHz block on the chip's faster part.
 The release 2.0 note says why 2.0 can also serve a DDR5-4400 channel at 1.1 GHz and what its sign-off does not show
 for that use.
 
+Release 2.1
+-----------
+
+Release 2.1 is the DDR5-4800 grade at lower power (Release 2.1: power recovery on the DDR5-4800 grade). It takes 2.0's
+slot with the same ports, pin shapes, pin order, outline, macro name, function, registers, clocks and port budgets,
+held by ``lpc-4800-lp``'s frozen check against 1.0's final layout, so it replaces 2.0 with no change to the chip.
+
+- Power: 116.2 mW at TT under the bench's workload, against 156.1 mW for 2.0 (1.39 W for twelve blocks against
+  1.87 W). The figure is an estimate on the macros' typical views, with the macros' assumed power in it.
+- Views: ``views/2.1/`` holds the LEF, Liberty at SS and FF and both modes' SDC, and ``make lp-views`` writes them
+  with the GDS, netlist and SPEF into ``build/lpc_4800_lp/views``.
+- Test: scan_en opens every macro gate in shift, so the macros see every clk_scan edge as in 2.0.
+
 Views
 -----
 

@@ -163,35 +163,38 @@ The macro gate's enable must meet the gate's setup at the gate's own clock pin, 
 clock pin by the gate and its buffer. The project's path classes list the gate enables as a class of their own
 (``make lp-path-classes``, setup at SS after placement and on the routed layout, hold at FF on the routed layout).
 
-.. list-table:: Slack by path class of 2.1 (ps; r19, the flow's own extraction)
+.. list-table:: Slack by path class of 2.1 (ps)
    :header-rows: 1
 
    * - Class
-     - Setup at SS, placed (ideal clocks)
-     - Setup at SS, routed
-     - Hold at FF, routed
+     - Setup at SS, placed, ideal clocks (r19)
+     - Setup at SS, routed, sign-off's parasitics (r20)
+     - Hold at FF, routed, sign-off's parasitics (r20)
    * - To macro clock gate enables
      - +108.0
-     - +49.3
-     - +70.8
+     - +52.8
+     - +68.8
    * - To SRAM and register-file inputs
      - +52.3
-     - +53.1
-     - +9.2
+     - +59.3
+     - +5.5
    * - clk_mc register to register
      - +39.9
-     - +39.1
-     - +8.0
+     - +46.1
+     - +7.9
    * - All paths
      - +39.9
-     - +35.5
-     - +8.0
+     - +34.3
+     - +5.5
 
 The worst gate enable is the read port of the first register file, from ``replaying``. 2.0's worst enable of a macro
 was a staging bank's ce_in from ``forward_read_pointer``, at +67.0 ps routed. In 2.1 that path reaches the bank's gate
-at +91.7 ps, since the gate sits beside the macro's pins and its setup (about 43 ps) is less than the macro's derated
-55 ps. The worst hold at a macro input is +9.2 ps at FF at a reassembly bank's data input, against 2.0's +6.5 ps.
-Both are estimates, since the macros' views are typical only.
+at +103.2 ps, since the gate sits beside the macro's pins and its setup (about 43 ps) is less than the macro's derated
+55 ps. The worst hold at a macro input is +5.5 ps at FF in this report, at a staging bank's data input, and +6.4 ps
+in sign-off's ``slack`` check (r20), at a reassembly bank's data input, against 2.0's +6.5 ps. Both are estimates,
+since the macros' views are typical only. The path classes time each corner in a session of their own with the
+constraints' derates, and their worst setup at SS (+34.3 ps, a host input into an existing gate's enable) lies 5.7 ps
+below sign-off's +40.0 ps on the same path.
 
 What the saving rests on
 ------------------------

@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of ``lpc`` is commit ``fe6ec45``. It is the DDR5-4800 grade of 2.0 at lower power: the same function,
+registers (ID 0x4C50_0320), clocks, port budgets, outline, pins and pin order, with a clock gate in front of every
+SRAM clock pin and every register-file port clock (Release 2.1: power recovery on the DDR5-4800 grade). Its RTL is
+2.0's with ``grade/4800_lp/lpc_macro_gates.patch``, frozen at ``642611e`` (run r19), and its bench is 2.0's, locked,
+with no patch.
+
+Run r19 built it from RTL to GDS and gave 116.22 mW by sign-off's power check, against 156.05 mW for 2.0. Run r20,
+the first whole sign-off of ``lpc-4800-lp`` with ``--record``, passed its 30 checks and wrote the record. The figures
+are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - RTL change
+     - ``grade/4800_lp/lpc_macro_gates.patch``, ``grade/4800_lp/design.json``
+     - Applied after the grade's patches by ``make lp-src`` to a copy in ``build/lpc_4800_lp/src``
+   * - Constraints
+     - ``constraints/lpc_4800_func.sdc``; ``constraints/lpc_shift.sdc``
+     - The grade's, unchanged
+   * - Flow
+     - ``tools/grade.mk`` with 2.1's folders (``make lp-*``); the grade's stage scripts; ``flow/cts.tcl``
+     - The clock-tree script's rules for macro gates find nothing in 1.x or 2.0
+   * - Sign-off configuration
+     - ``signoff/lpc_4800_lp.toml``, with the locked ``signoff/lpc_4800_lp.limits.toml``
+     - A frozen table against 1.0's final layout (ports, pins, pin order, outline), its own record
+   * - Released views
+     - ``views/2.1/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make lp-release``; ``lpc-4800-lp``'s ``rebuilt`` check holds them equal to the rebuilt views
+   * - Reports
+     - ``doc/reports/power_breakdown_2.0.txt``, ``power_breakdown_2.1.txt``, ``path_classes_2.1.txt``,
+       ``clock_2.1.txt``, ``clock_slew_2.1.txt``
+     - Excerpts of r18, r19 and r20
+   * - Digest of 2.0's released GDS
+     - ``views/2.0/lpc_gds.digest``
+     - Written from r18's GDS; ``make gds-digests`` compares it with the rebuilt GDS
+
 Release 2.0
 -----------
 
@@ -48,6 +90,69 @@ figures are in the README and ``doc/reports/signoff_r18.txt``. ``signoff/pending
    * - Digests of the released GDS of 1.x
      - ``views/lpc_gds.digest``, ``views/1.1/lpc_gds.digest``, ``views/1.2/lpc_gds.digest``
      - Compared with the rebuilt GDS by ``make gds-digests`` in ``make signoff`` (review case G4)
+
+The figures of release 2.0 come from run r18 (``runs/r18_release_4800.rst``, ``doc/reports/signoff_r18.txt``):
+``make signoff`` on a clean checkout of ``e4ea307``, which rebuilt all four releases, matched the GDS of 1.0, 1.1 and 1.2 with their
+digests and signed off ``lpc``, ``lpc-eco``, ``lpc-metal`` and ``lpc-4800`` under the release bars, two at a time,
+with the records compared. Timing is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate*
+rests on the SRAM and register-file views, which are typical only, and which the constraints derate by 0.90 and 1.10
+(1.10 on their checks) at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (2.0)
+     - Measured
+     - Source
+   * - clk_mc 833 ps, clk_dfi 1,666 ps, clk_cfg 3,332 ps; setup at SS with 5% OCV
+     - +54.9 ps WNS (func), at the enable of a staging clock gate; +55.1 ps between clk_mc flops; clk_mc to clk_cfg
+       +219.1 ps, clk_mc to clk_dfi +249.7 ps, clk_dfi to clk_mc +101.9 ps; shift met by 4.75 ns
+     - sign-off ``slack``; slack by path class (``doc/reports/path_classes_2.0.txt``)
+   * - Hold at SS and FF, both modes, 8 ps of uncertainty
+     - +6.5 ps WNS at FF, at an SRAM data input (estimate); +24.6 ps at SS between scan flops
+     - sign-off ``slack``
+   * - Host ports 410 ps, scheduler ports 730 ps of clk_dfi, register port 2.0 ns of clk_cfg
+     - worst slack +83.4 ps (host input), +163.3 ps (host output), +343.2 and +697.0 ps (scheduler inputs and
+       outputs), +1,002.0 and +1,082.5 ps (register port)
+     - slack by path class; sign-off ``clocks`` port skew 15.2, 11.0 and 1.6 ps at SS
+   * - Insertion clk_mc at most 350 ps, clk_dfi and clk_cfg at most 420 ps (SS)
+     - mean 269.0 ps (latest 285.7), 265.0 ps (272.4), 267.3 ps (269.4)
+     - clock report at SS (``doc/reports/clock_2.0.txt``)
+   * - Skew at most 80 ps, within each clock and across clk_mc and clk_dfi, at SS and FF
+     - 33.8, 20.4 and 20.0 ps; 33.8 ps across clk_mc and clk_dfi at SS, 32.4 ps at FF; clk_scan 36.3 ps at SS
+     - clock reports at SS and FF in both modes
+   * - Clock slew at most 74 ps on every clock-tree pin at SS, both modes
+     - 68.0 ps at SS and 52.4 ps at FF over 22,053 pins in func and shift (the 188 tied clock pins of spare flops
+       left out)
+     - clock slew report
+   * - SLVT share at most 28% of instances
+     - 9.01% (8,479 of 94,125)
+     - ``scripts/slvt_share.py``
+   * - Static IR drop at most 3% a rail, macros at 4.4 and 1.1 mW
+     - 1.37% VDD (9.6 mV), 1.75% VSS (12.3 mV) (estimate); ``make ir`` 0.81% and 1.14%
+     - sign-off ``ir`` with the bump sources
+   * - Throughput at most 4.0 clk_mc cycles a pair each way; write latency at most 12; second fetch at most 6
+     - 4.0 and 4.0 (38.4 GB/s); 7; 2, with the scheduler's round trip at 24 clk_dfi cycles (40 ns)
+     - bench ``test=workload``, ``test=latency`` of ``lpc-4800``
+   * - Outline 300 x 300 um with the 150 x 150 um notch, 90,000 um2; pins and pin order of 1.0
+     - 90,000 um2; no change of ports, pins, pin order or outline against 1.0's final layout
+     - sign-off ``goals`` and ``frozen``
+   * - Spare clusters with reach at most 20 um
+     - 94 clusters, 1,128 cells; farthest row point 20.0 um from a cluster
+     - placement log (Floorplan, Spare cells)
+   * - Power
+     - 156.1 mW with the workload's activity at TT (estimate)
+     - sign-off ``power``
+   * - Coverage and mutants on the grade's RTL
+     - 779 of 779 lines, 394 of 394 branches; 30 of 30 and 20 of 20 in control logic; second draw 29 of 30
+     - sign-off ``coverage`` and ``mutants``; ``--seed 2``
+   * - Released GDS of 1.0, 1.1 and 1.2 unchanged
+     - every layer's digest matches
+     - ``make gds-digests``
+
+The grade's RTL is release 1.2's, with no grade patch, and it was frozen at ``7563204`` once the placed trial had
+non-negative setup slack at SS at every path class (+19.6 ps, run r16). The threshold-voltage plan and synthesis
+settings are 1.0's, synthesis mapping the logic for 833 ps from the grade's constraints.
 
 Release 1.2
 -----------

@@ -20,3 +20,4 @@ r18_release_4800,e4ea307,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,release
 r18b_signoff_2.0,6df65bc,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,make signoff-2.0 on the built r18 checkout: SIGNOFF PASS lpc-4800 with record compared; 14 reports and path classes pass; 64 min; peak 25.1 GB in use beside CI
 r19_trial_lp,642611e,route,300,68259,39.1,0.0,8.0,0,0,,,release 2.1 first routed run with the macro clock gates: flow report WNS and hold at FF; sign-off power check alone 116.22 mW (2.0 156.05); power breakdown equal; bench passes; 14 of 14 reports on the database; RTL frozen at 642611e
 r20_record_lp,a01f337,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,,lpc-4800-lp sign-off with --record: SIGNOFF PASS 30 checks; record written; power 116.22 mW; hold at an SRAM data input at FF (estimate); 45 min at 8 jobs
+r21_release_lp,fe6ec45,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,,release 2.1 with 1.0 to 2.0: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp with records compared; 13 + 17 + 15 + 15 reports and path classes pass; 208 min; peak 44.4 GB in use

@@ -11,8 +11,12 @@ SRAM clock pin and every register-file port clock (Release 2.1: power recovery o
 with no patch.
 
 Run r19 built it from RTL to GDS and gave 116.22 mW by sign-off's power check, against 156.05 mW for 2.0. Run r20,
-the first whole sign-off of ``lpc-4800-lp`` with ``--record``, passed its 30 checks and wrote the record. The figures
-are in the README.
+the first whole sign-off of ``lpc-4800-lp`` with ``--record``, passed its 30 checks and wrote the record. Run r21,
+``make signoff`` on a clean checkout of ``fe6ec45`` under the release bars, ended in one pass (208 minutes) with the
+GDS of 1.0, 1.1, 1.2 and 2.0 equal to their committed digests and SIGNOFF PASS for ``lpc``, ``lpc-eco``,
+``lpc-metal``, ``lpc-4800`` and ``lpc-4800-lp``, the last with 31 checks, its figures equal to r20's record. Every
+project report passed on 2.1's database (15 of 15), and the figures are in the README and
+``doc/reports/signoff_r21.txt``. ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +42,7 @@ are in the README.
    * - Reports
      - ``doc/reports/power_breakdown_2.0.txt``, ``power_breakdown_2.1.txt``, ``path_classes_2.1.txt``,
        ``clock_2.1.txt``, ``clock_slew_2.1.txt``
-     - Excerpts of r18, r19 and r20
+     - Excerpts of r18, r19, r20 and r21
    * - Digest of 2.0's released GDS
      - ``views/2.0/lpc_gds.digest``
      - Written from r18's GDS; ``make gds-digests`` compares it with the rebuilt GDS

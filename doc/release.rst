@@ -96,9 +96,9 @@ figures are in the README and ``doc/reports/signoff_r18.txt``. ``signoff/pending
      - Compared with the rebuilt GDS by ``make gds-digests`` in ``make signoff`` (review case G4)
 
 The figures of release 2.0 come from run r18 (``runs/r18_release_4800.rst``, ``doc/reports/signoff_r18.txt``):
-``make signoff`` on a clean checkout of ``e4ea307``, which rebuilt all four releases, matched the GDS of 1.0, 1.1 and 1.2 with their
-digests and signed off ``lpc``, ``lpc-eco``, ``lpc-metal`` and ``lpc-4800`` under the release bars, two at a time,
-with the records compared. Timing is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate*
+``make signoff`` on a clean checkout of ``e4ea307``, which rebuilt all four releases, matched the GDS of 1.0, 1.1
+and 1.2 with their digests and signed off ``lpc``, ``lpc-eco``, ``lpc-metal`` and ``lpc-4800`` under the release
+bars, two at a time, with the records compared. Timing is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate*
 rests on the SRAM and register-file views, which are typical only, and which the constraints derate by 0.90 and 1.10
 (1.10 on their checks) at every corner.
 

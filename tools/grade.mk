@@ -5,7 +5,7 @@
 # grade/4800 that no stage of 1.0, 1.1 or 1.2 reads.
 GRADE_ROOT ?= build/lpc_4800
 GRADE_SYNTH_DIR := $(GRADE_ROOT)/synth
-GRADE_FLOW := $(GRADE_ROOT)/flow
+GRADE_FLOW ?= $(GRADE_ROOT)/flow
 GRADE_VIEWS := $(GRADE_ROOT)/views
 GRADE_SDC := constraints/lpc_4800_func.sdc
 GRADE_DESIGN ?= grade/4800/design.json
@@ -14,14 +14,14 @@ GRADE_RELEASE_DIR ?= views/2.0
 GRADE_PICTURE ?= doc/layout_2.0.png
 
 # Stage scripts of the grade's own, where they exist, and 1.0's otherwise. Release 2.1 puts its own settings
-# ahead of the grade's.
+# ahead of the grade's, and release 3.0 its floorplan's ahead of 2.1's.
 GRADE_SETTINGS ?= grade/4800/flow
 grade_script = $(or $(firstword $(wildcard $(addsuffix /$(1).tcl,$(GRADE_SETTINGS)))),flow/$(1).tcl)
 GRADE_SYNTH_SCRIPT = $(or $(wildcard tools/synth_4800.tcl),tools/synth.tcl)
 GRADE_SCRIPTS = SYNTH_SCRIPT=$(GRADE_SYNTH_SCRIPT) FLOORPLAN_TCL=$(call grade_script,floorplan) \
   PLACE_TCL=$(call grade_script,place) CTS_TCL=$(call grade_script,cts) ROUTE_TCL=$(call grade_script,route) \
   ECO_TCL=$(call grade_script,eco) FINISH_TCL=$(call grade_script,finish) \
-  FLOORPLAN_SCRIPTS="$(call grade_script,floorplan) flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(addsuffix /floorplan_*.tcl,$(GRADE_SETTINGS)))" \
+  FLOORPLAN_SCRIPTS="$(call grade_script,floorplan) $(call grade_script,macros) $(call grade_script,pins) $(call grade_script,pdn) flow/scan_swap.tcl $(wildcard $(addsuffix /floorplan_*.tcl,$(GRADE_SETTINGS)))" \
   PLACE_SCRIPTS="$(call grade_script,place) flow/scan_stitch.tcl $(firstword $(wildcard $(addsuffix /spares.tcl,$(GRADE_SETTINGS))))" \
   FLOORPLAN_SETTINGS="$(wildcard flow/*.tcl) $(wildcard $(addsuffix /*.tcl,$(GRADE_SETTINGS)))"
 
@@ -34,13 +34,16 @@ GRADE_MAKE = MACRO_POWER_MW="$(GRADE_MACRO_POWER)" $(MAKE) --no-print-directory 
   REPORT_DIR=$(GRADE_REPORT_DIR) CHECK_DIR=$(GRADE_ROOT)/checks CI_DIR=$(GRADE_ROOT)/ci \
   SCAN_WORK=$(GRADE_ROOT)/scan/shift SCAN_NETLIST=$(GRADE_VIEWS)/lpc.v READBACK_PERIOD_PS=833 START_FLOORPLAN_DEF=$(GRADE_FLOW)/floorplan.def $(GRADE_SCRIPTS)
 
-.PHONY: grade-synth grade-place grade-layout grade-views grade-release grade-picture
+.PHONY: grade-synth grade-place grade-cts grade-layout grade-views grade-release grade-picture grade-route-trial
 
 grade-synth: grade-src
 	$(GRADE_MAKE) synth
 
 grade-place: grade-src
 	$(GRADE_MAKE) place
+
+grade-cts: grade-src
+	$(GRADE_MAKE) cts
 
 grade-layout: grade-src
 	$(GRADE_MAKE) route
@@ -98,3 +101,20 @@ power-breakdown-demo:
 	  laypnr -threads $(CHECK_THREADS) -exit scripts/power_breakdown.tcl > $(POWER_DEMO_DIR)/power_breakdown.log 2>&1 \
 	  || status=$$?; test $$status -eq 2
 	grep "power_breakdown: .*u_macro/.*clk has no density in the activity file" $(POWER_DEMO_DIR)/power_breakdown.log
+
+# FLOORPLAN TRIAL AT GLOBAL ROUTE
+# A trial takes the clock tree's database, routes it globally as the routing stage does and writes its guides;
+# scripts/route_trial.py then counts overflow, the wires across the line below the notch and the bus lengths, and
+# draws the congestion map. Slack by path class comes from the placed database.
+ROUTE_TRIAL_DIR ?= $(GRADE_ROOT)/trial
+ROUTE_TRIAL_NAME ?= trial
+grade-route-trial:
+	mkdir -p $(ROUTE_TRIAL_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(GRADE_FLOW)/cts.odb SDC_FILE=$(GRADE_SDC) OUT=$(ROUTE_TRIAL_DIR) \
+	  laypnr -threads $(CHECK_THREADS) -exit scripts/route_trial.tcl > $(ROUTE_TRIAL_DIR)/route_trial.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_TRIAL_DIR)/route_trial.log; exit 1; }
+	ODB=$(GRADE_FLOW)/place.odb STAGE=place REPORT=$(ROUTE_TRIAL_DIR)/path_classes_place.txt $(CLASS_LAYOUT) \
+	  > $(ROUTE_TRIAL_DIR)/path_classes_place.log 2>&1 || { tail -n 20 $(ROUTE_TRIAL_DIR)/path_classes_place.log; exit 1; }
+	python3 scripts/route_trial.py --dir $(ROUTE_TRIAL_DIR) --log $(ROUTE_TRIAL_DIR)/route_trial.log \
+	  --name $(ROUTE_TRIAL_NAME) --map $(ROUTE_TRIAL_DIR)/congestion.png --output $(ROUTE_TRIAL_DIR)/route_trial.txt
+	cat $(ROUTE_TRIAL_DIR)/route_trial.txt $(ROUTE_TRIAL_DIR)/path_classes_place.txt

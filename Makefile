@@ -72,19 +72,21 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off the five releases: the rebuilt GDS of 1.0, 1.1, 1.2 and 2.0 against their committed
-# digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0 and 2.1, then the project's reports on the databases of 1.1, 1.2,
-# 2.0 and 2.1. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to 14 GB, and
-# three side by side ran out of memory in r14, so at most two run at once.
-signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth lp-views lp-synth
+# make signoff signs off the six releases: the rebuilt GDS of 1.0, 1.1, 1.2, 2.0 and 2.1 against their committed
+# digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, then the project's reports on the databases of 1.1,
+# 1.2, 2.0, 2.1 and 3.0. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to
+# 14 GB, and three side by side ran out of memory in r14, so at most two run at once.
+signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth lp-views lp-synth compact-views \
+  compact-synth
 	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports grade-path-classes lp-reports \
-	  lp-path-classes)
+	  lp-path-classes compact-reports compact-path-classes)
 
 signoff-1.0: route
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-all:
-	$(MAKE) --no-print-directory -j 2 lp-signoff-run signoff-run eco-signoff-run metal-signoff-run grade-signoff-run
+	$(MAKE) --no-print-directory -j 2 lp-signoff-run compact-signoff-run signoff-run eco-signoff-run metal-signoff-run \
+	  grade-signoff-run
 
 # The sign-off run compares the committed views with the ones built here.
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -94,8 +96,12 @@ slvt-share: $(FINAL_DEF)
 	python3 scripts/slvt_share.py $(FINAL_DEF)
 
 START_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
+# The starting utilization of the L is the requirements' 53% for releases 1.0 to 2.1; release 3.0 names its own,
+# and holds its notch to the quarter.
+FLOORPLAN_UTILIZATION ?= 53
+FLOORPLAN_CHECK_FLAGS = --utilization $(FLOORPLAN_UTILIZATION) $(if $(filter quarter,$(FLOORPLAN_NOTCH)),--notch-quarter)
 floorplan-final: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(START_FLOORPLAN_DEF) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(START_FLOORPLAN_DEF) $(FLOORPLAN_CHECK_FLAGS) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --patch-settings flow/metal_route.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
@@ -217,15 +223,17 @@ metal-check-demos:
 # layer over all that the top cell draws, and one for the places of the macros, whose cells are empty. A wire moved
 # on any layer fails it, where the placement digest, the views and the records would still pass. make
 # gds-digest-write writes the digests of a new release.
-GDS_RELEASES = 1.0 1.1 1.2 2.0
+GDS_RELEASES = 1.0 1.1 1.2 2.0 2.1
 RELEASED_GDS_1.0 = $(FINAL_GDS)
 RELEASED_GDS_1.1 = $(ECO_FLOW)/final.gds
 RELEASED_GDS_1.2 = $(METAL_FLOW)/final.gds
 RELEASED_GDS_2.0 = build/lpc_4800/flow/final.gds
+RELEASED_GDS_2.1 = build/lpc_4800_lp/flow/final.gds
 GDS_DIGEST_1.0 = views/lpc_gds.digest
 GDS_DIGEST_1.1 = views/1.1/lpc_gds.digest
 GDS_DIGEST_1.2 = views/1.2/lpc_gds.digest
 GDS_DIGEST_2.0 = views/2.0/lpc_gds.digest
+GDS_DIGEST_2.1 = views/2.1/lpc_gds.digest
 GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py --top $(DESIGN_NAME)
 GDS_CHECKS = $(addprefix gds-digest-check-,$(GDS_RELEASES))
 
@@ -243,6 +251,7 @@ gds-digest-write:
 	$(GDS_WRITE) --gds $(RELEASED_GDS_1.1) --out $(GDS_DIGEST_1.1)
 	$(GDS_WRITE) --gds $(RELEASED_GDS_1.2) --out $(GDS_DIGEST_1.2)
 	$(GDS_WRITE) --gds $(RELEASED_GDS_2.0) --out $(GDS_DIGEST_2.0)
+	$(GDS_WRITE) --gds $(RELEASED_GDS_2.1) --out $(GDS_DIGEST_2.1)
 
 # The check is seen to fail once, on 1.0's GDS with one M3 box of the top cell moved by 0.036 um: M3 alone differs.
 GDS_DEMO_DIR ?= build/checks/gds_demo
@@ -309,6 +318,41 @@ $(LP_TARGETS): lp-%:
 signoff-2.1: route lp-views
 	$(call run_steps,lp-signoff-run lp-reports lp-path-classes)
 
+# RELEASE 3.0: COMPACT DERIVATIVE OF RELEASE 2.1
+# 3.0 is release 2.1's patched sources built again into a 270 um L: the same patches in a copy of their own, by the
+# grade's rules with 3.0's floorplan settings (grade/compact/flow) ahead of 2.1's and the grade's. Each compact-
+# target is the grade- target of the same name in that make.
+COMPACT_ROOT ?= build/lpc_compact
+COMPACT_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(COMPACT_ROOT) GRADE_PATCHES="$(LP_PATCHES)" \
+  GRADE_DESIGN=grade/compact/design.json GRADE_SETTINGS="grade/compact/flow grade/4800_lp/flow grade/4800/flow" \
+  GRADE_CONFIG=signoff/lpc_compact.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-compact \
+  GRADE_RELEASE_DIR=views/3.0 GRADE_PICTURE=doc/layout_3.0.png FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) \
+  FLOORPLAN_NOTCH=quarter
+COMPACT_TARGETS = compact-src compact-rtl-check compact-bench compact-synth compact-place compact-layout compact-views \
+  compact-release compact-picture compact-signoff-run compact-reports compact-path-classes
+
+# The starting utilization of the L that 3.0's floorplan is held to, derived in the release note from 2.1's netlist
+# at the floorplan and the 270 um L's core.
+COMPACT_UTILIZATION = 65.5
+
+.PHONY: $(COMPACT_TARGETS) signoff-3.0
+$(COMPACT_TARGETS): compact-%:
+	$(COMPACT_MAKE) grade-$*
+
+# make signoff-3.0 builds and signs off 3.0 alone, with 1.0's layout for its frozen check.
+signoff-3.0: route compact-views
+	$(call run_steps,compact-signoff-run compact-reports compact-path-classes)
+
+# FLOORPLAN TRIALS OF 3.0
+# make compact-trial-A and compact-trial-B build 3.0 through the clock tree with the write buffer placed by
+# arrangement A or B, each in a folder of its own, and judge it at global route: overflow, the wires across the
+# line x = 135 um below the notch, bus lengths and a congestion map, with slack by path class after placement.
+COMPACT_TRIAL_DIR = $(COMPACT_ROOT)/trial_$*
+compact-trial-%:
+	FLOORPLAN_ARRANGEMENT=$* $(COMPACT_MAKE) GRADE_FLOW=$(COMPACT_TRIAL_DIR)/flow grade-cts
+	$(COMPACT_MAKE) GRADE_FLOW=$(COMPACT_TRIAL_DIR)/flow ROUTE_TRIAL_DIR=$(COMPACT_TRIAL_DIR) \
+	  ROUTE_TRIAL_NAME=$* grade-route-trial
+
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
@@ -358,7 +402,7 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/signoff-early
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(FLOORPLAN_CHECK_FLAGS) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
 	  --patch-settings flow/metal_route.tcl \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 

@@ -18,6 +18,9 @@ parser.add_argument("--settings", action="append", default=[], help="flow file t
 parser.add_argument("--chains", help="chain list of the stitch step, compared with the traced chains")
 parser.add_argument("--utilization", type=float, default=53.0, help="target utilization of the L in percent")
 parser.add_argument("--utilization-tolerance", type=float, default=1.0)
+parser.add_argument("--notch-quarter", action="store_true",
+                    help="hold the notch to the north-east quarter: inner corner at the die's middle, within one site "
+                         "across and one row up or down")
 parser.add_argument("--halo", type=float, default=2.0, help="keep-out around each macro in um")
 parser.add_argument("--channel", type=float, default=18.0, help="least channel in front of a macro pin edge in um")
 parser.add_argument("--macros", type=int, default=16)
@@ -362,9 +365,25 @@ def main():
     share_y = (notch[3] - notch[1]) / height
     if not (0.4 <= share_x <= 0.6 and 0.4 <= share_y <= 0.6):
         misses.append(f"notch takes {100 * share_x:.0f}% of the width and {100 * share_y:.0f}% of the height")
+    note = ""
+    if args.notch_quarter:
+        # The inner corner lies on the site and row grid nearest the die's
+        # middle, so it may stand off the middle by half a site across and half
+        # a row up or down; a whole site or row is allowed.
+        row_sites = {row["site"] for row in design["rows"]}
+        if len(row_sites) != 1 or next(iter(row_sites)) not in sites:
+            raise Unreadable(f"rows of sites {sorted(row_sites)}: cannot take the site and row grid")
+        site_w, site_h = sites[next(iter(row_sites))]
+        middle_x, middle_y = (bounds[0] + bounds[2]) / 2, (bounds[1] + bounds[3]) / 2
+        off_x, off_y = um(notch[0] - middle_x), um(notch[1] - middle_y)
+        if abs(off_x) > site_w + 1e-6 or abs(off_y) > site_h + 1e-6:
+            misses.append(f"inner corner at ({um(notch[0]):.3f}, {um(notch[1]):.3f}) um stands {off_x:+.3f}, "
+                          f"{off_y:+.3f} um off the die's middle ({um(middle_x):.3f}, {um(middle_y):.3f}), more than "
+                          f"a site ({site_w}) or a row ({site_h})")
+        note = f", inner corner {off_x:+.3f}, {off_y:+.3f} um off the middle"
     check("notch is the north-east quarter", misses,
           f"{um(notch[2] - notch[0]):.1f} x {um(notch[3] - notch[1]):.1f} um from the {source}, bounding box "
-          f"{um(width):.1f} x {um(height):.1f} um")
+          f"{um(width):.1f} x {um(height):.1f} um" + note)
 
     # UTILIZATION OF THE L
     # The target holds at the floorplan, before the tree and any repair. The
@@ -397,8 +416,8 @@ def main():
         start, [row_box(row, sites) for row in start["rows"]], start_boxes, start_macros, start_fillers, notch)
     misses = []
     if abs(start_utilization - args.utilization) > args.utilization_tolerance:
-        misses.append(f"{start_utilization:.1f}% of the L at the floorplan, target {args.utilization:.0f} "
-                      f"+- {args.utilization_tolerance:.0f}%")
+        misses.append(f"{start_utilization:.1f}% of the L at the floorplan, target {args.utilization:g} "
+                      f"+- {args.utilization_tolerance:g}%")
     check("utilization of the L", misses,
           f"{start_utilization:.1f}% at the floorplan ({um(um(start_cells)):.0f} um2 of cells and macros, macros "
           f"{um(um(start_macro_area)):.0f} um2, L {um(um(start_l_area)):.0f} um2); {utilization:.1f}% in this DEF "

@@ -324,6 +324,22 @@ def l_utilization(design, row_boxes, boxes, macros, fillers, notch):
     return 100 * cell_area / l_area, cell_area, macro_area, l_area, core
 
 
+def kept_out_area(core, notch, macro_boxes, halo):
+    # Union of the macros grown by their halo, inside the L.
+    grown = [(max(box[0] - halo, core[0]), max(box[1] - halo, core[1]), min(box[2] + halo, core[2]),
+              min(box[3] + halo, core[3])) for box in macro_boxes]
+    xs = sorted({x for box in grown for x in (box[0], box[2])})
+    ys = sorted({y for box in grown for y in (box[1], box[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for low, high in zip(ys, ys[1:]):
+            middle = ((left + right) / 2, (low + high) / 2)
+            in_notch = middle[0] > notch[0] and middle[1] > notch[1]
+            if not in_notch and any(box[0] <= middle[0] <= box[2] and box[1] <= middle[1] <= box[3] for box in grown):
+                area += (right - left) * (high - low)
+    return area
+
+
 def main():
     global units
     masters = {}
@@ -418,10 +434,16 @@ def main():
     if abs(start_utilization - args.utilization) > args.utilization_tolerance:
         misses.append(f"{start_utilization:.1f}% of the L at the floorplan, target {args.utilization:g} "
                       f"+- {args.utilization_tolerance:g}%")
+    # Standard cells over the L less the macros and their halos.
+    free_area = start_l_area - kept_out_area(core, notch, [boxes[name] for name in macros], args.halo * units)
+    start_density = 100 * (start_cells - start_macro_area) / free_area
+    density = 100 * (cell_area - macro_area) / free_area
     check("utilization of the L", misses,
           f"{start_utilization:.1f}% at the floorplan ({um(um(start_cells)):.0f} um2 of cells and macros, macros "
           f"{um(um(start_macro_area)):.0f} um2, L {um(um(start_l_area)):.0f} um2); {utilization:.1f}% in this DEF "
-          f"({um(um(cell_area)):.0f} um2, bounding box {100 * cell_area / (width * height):.1f}%)")
+          f"({um(um(cell_area)):.0f} um2, bounding box {100 * cell_area / (width * height):.1f}%); standard cells "
+          f"{start_density:.1f}% at the floorplan and {density:.1f}% in this DEF of the {um(um(free_area)):.0f} um2 "
+          f"outside the macros and their halos")
 
     # NOTCH EMPTY
     misses = [f"{name} ({components[name]['master']})" for name in components if overlap(boxes[name], notch)]

@@ -308,7 +308,7 @@ LP_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(LP_ROOT) GRADE_PATCHES="$(LP
   GRADE_CONFIG=signoff/lpc_4800_lp.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-4800-lp \
   GRADE_RELEASE_DIR=views/2.1 GRADE_PICTURE=doc/layout_2.1.png
 LP_TARGETS = lp-src lp-rtl-check lp-bench lp-synth lp-place lp-layout lp-views lp-release lp-picture \
-  lp-signoff-run lp-reports lp-path-classes
+  lp-signoff-run lp-reports lp-path-classes lp-route-trial
 
 .PHONY: $(LP_TARGETS) signoff-2.1
 $(LP_TARGETS): lp-%:
@@ -333,7 +333,7 @@ COMPACT_TARGETS = compact-src compact-rtl-check compact-bench compact-synth comp
 
 # The starting utilization of the L that 3.0's floorplan is held to, derived in the release note from 2.1's netlist
 # at the floorplan and the 270 um L's core.
-COMPACT_UTILIZATION = 65.5
+COMPACT_UTILIZATION = 65.7
 
 .PHONY: $(COMPACT_TARGETS) signoff-3.0
 $(COMPACT_TARGETS): compact-%:
@@ -356,14 +356,18 @@ compact-trial-%:
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-# The steps of the releases, of the grade and of release 2.1 run side by side, each in its own folders, and each
-# stream's output is shown when it ends.
+# The steps of the releases, of the grade, of release 2.1 and of release 3.0 run side by side, each in its own
+# folders, and each stream's output is shown when it ends. The sources of 3.0 and 2.1 are compared afterwards,
+# even when a stream has failed.
 CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
 GRADE_CI_STEPS = ci-grade-signoff ci-grade-flow ci-grade-place-log ci-grade-equiv ci-grade-early ci-grade-floorplan
+COMPACT_CI_STEPS = $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS)) ci-grade-notch-demo ci-grade-utilization-demo
 
-.PHONY: ci-releases ci-grade ci-lp ci-grade-signoff $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS))
+.PHONY: ci-releases ci-grade ci-lp ci-compact ci-same-sources ci-notch-demo ci-utilization-demo ci-grade-signoff \
+  $(COMPACT_CI_STEPS)
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-releases ci-grade ci-lp
+	status=0; $(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-releases ci-grade ci-lp ci-compact \
+	  || status=$$?; $(MAKE) --no-print-directory ci-same-sources || status=1; exit $$status
 
 ci-releases:
 	$(call run_steps,$(CI_STEPS))
@@ -374,6 +378,25 @@ ci-grade:
 # Release 2.1's steps are the grade's, in 2.1's make.
 ci-lp:
 	$(LP_MAKE) ci-grade
+
+# Release 3.0's steps are the grade's after its sign-off checks, in 3.0's make, with its floorplan check then seen
+# to fail on two bad inputs. 3.0's RTL and bench are 2.1's patched copy, so its bench, coverage and mutants run in
+# 2.1's stream alone, and ci-same-sources shows the two copies equal.
+ci-compact:
+	$(call run_steps_with,$(COMPACT_MAKE),$(COMPACT_CI_STEPS))
+
+ci-same-sources:
+	@set -o pipefail; first=; \
+	for folder in $(COMPACT_ROOT)/src $(LP_ROOT)/src; do \
+	  files=$$(find $$folder -type f 2>/dev/null | wc -l); \
+	  if [ ! -d $$folder ] || [ $$files -eq 0 ]; then echo "ci-same-sources: $$folder is missing or empty"; exit 1; fi; \
+	  digest=$$(cd $$folder && find . -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum) || exit 1; \
+	  echo "$$folder: $$files files, sha256 $${digest%% *}"; \
+	  if [ -z "$$first" ]; then first=$$digest; \
+	  elif [ "$$digest" != "$$first" ]; then diff -rq $(COMPACT_ROOT)/src $$folder; \
+	    echo "ci-same-sources: the sources of 3.0 and 2.1 differ"; exit 1; fi; \
+	done; \
+	echo "ci-same-sources: the sources of 3.0 and 2.1 are the same"
 
 ci-signoff:
 	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
@@ -401,17 +424,41 @@ ci-early:
 	test -f $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/signoff-early
 
+CI_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_FLAGS) \
+  $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) --patch-settings flow/metal_route.tcl \
+  --chains $(FLOW_DIR)/scan_chains.txt
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def $(FLOORPLAN_CHECK_FLAGS) $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) \
-	  --patch-settings flow/metal_route.tcl \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+	$(CI_FLOORPLAN_CHECK) --def $(FLOW_DIR)/place.def --start-def $(FLOW_DIR)/floorplan.def
+
+# 3.0's floorplan check is seen to fail on a placed DEF whose notch blockages start 5 um further east and north, and
+# on a floorplan DEF with every fifth cell that has no fixed place left out. The first also misses the utilization
+# and the pin sides, since its L is larger and the scheduler's pins stay on the quarter's edges.
+FLOORPLAN_DEMO_DIR ?= $(CI_DIR)/floorplan_demo
+ci-notch-demo:
+	mkdir -p $(FLOORPLAN_DEMO_DIR)
+	python3 tests/cases/floorplan_off.py --def $(FLOW_DIR)/place.def --notch-shift 5 \
+	  --out $(FLOORPLAN_DEMO_DIR)/place_notch_off.def
+	status=0; $(CI_FLOORPLAN_CHECK) --def $(FLOORPLAN_DEMO_DIR)/place_notch_off.def \
+	  --start-def $(FLOW_DIR)/floorplan.def > $(FLOORPLAN_DEMO_DIR)/notch_off.txt || status=$$?; \
+	  cat $(FLOORPLAN_DEMO_DIR)/notch_off.txt; test $$status -eq 1
+	grep '^MISS  notch is the north-east quarter:' $(FLOORPLAN_DEMO_DIR)/notch_off.txt
+
+ci-utilization-demo:
+	mkdir -p $(FLOORPLAN_DEMO_DIR)
+	python3 tests/cases/floorplan_off.py --def $(FLOW_DIR)/floorplan.def --drop-cells 0.2 \
+	  --out $(FLOORPLAN_DEMO_DIR)/floorplan_thin.def
+	status=0; $(CI_FLOORPLAN_CHECK) --def $(FLOW_DIR)/place.def \
+	  --start-def $(FLOORPLAN_DEMO_DIR)/floorplan_thin.def > $(FLOORPLAN_DEMO_DIR)/thin.txt || status=$$?; \
+	  cat $(FLOORPLAN_DEMO_DIR)/thin.txt; test $$status -eq 1
+	test "$$(grep -c '^MISS' $(FLOORPLAN_DEMO_DIR)/thin.txt)" -eq 1
+	grep '^MISS  utilization of the L:' $(FLOORPLAN_DEMO_DIR)/thin.txt
 
 # The grade's lock, design and bench with mutants and coverage on its patched RTL, and its flow through global
 # placement with the same checks as 1.0's, by 1.0's rules in the grade's make.
 ci-grade-signoff: grade-src
 	$(GRADE_SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(GRADE_ROOT)/ci/signoff
 
-$(filter-out ci-grade-signoff,$(GRADE_CI_STEPS)): ci-grade-%: grade-src
+$(COMPACT_CI_STEPS): ci-grade-%: grade-src
 	$(GRADE_MAKE) ci-$*
 
 clean:

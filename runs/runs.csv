@@ -1,14 +1,14 @@
 run,commit,stage,die_um,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_l_pct,note
-r01_place_290,392e025,place,290,71278,50.2,0.0,-8.3,0,,13580,58.4,ADDRESS_MATCH_DEPTH 48; hold before the clock tree; overflow from a trial global route
-r02_place_310,dc846bf,place,310,68032,52.2,0.0,-8.3,,,13072,49.6,ADDRESS_MATCH_DEPTH 32; utilization at floorplan; hold before the clock tree
-r03_route_310,3053301,signoff,310,86323,55.3,0.0,6.9,1,9,13859,51.8,current RTL; WNS and hold from the sign-off slack check; overflow from the last global route round; DRC from the sign-off routing check
+r01_place_290,392e025,place,290,,50.2,0.0,-8.3,0,,13580,58.4,ADDRESS_MATCH_DEPTH 48; hold before the clock tree; overflow from a trial global route; cells left empty: 71278 is the synthesis count and the placed DEF was not kept
+r02_place_310,dc846bf,place,310,,52.2,0.0,-8.3,,,13072,,ADDRESS_MATCH_DEPTH 32; hold before the clock tree; cells and utilization left empty: 68032 is the synthesis count and 49.6 the floorplan utilization; the placed DEF was not kept
+r03_route_310,3053301,signoff,310,86323,55.3,0.0,6.9,1,9,13859,51.8,current RTL; WNS and hold from the sign-off slack check; overflow from the last global route round; DRC from the sign-off routing check; cells counted as final DEF instances less taps and fill (the 16 macros may be in); not recounted as the database was not kept
 r04_route_310,d04cc89,route,310,,52.8,0.0,5.0,0,0,,,RTL 3a9e3c3; flow figures after the ECO; crossings failed on a folded reset bypass; ir 1.17% VDD 1.85% VSS
-r05_signoff_310,8fb91a4,signoff,310,92337,68.0,0.0,6.2,0,0,14264.6,52.4,make signoff on a clean checkout; SIGNOFF PASS; WNS and hold from the sign-off slack check
-r06_route_300,9aeece1,signoff-part,300,93815,74.1,0.0,4.1,0,0,14717,56.3,outline 300 um; end-of-line fix at the inner corner; sign-off parasitics slack electrical clocks ir routing only; no clock slew limit
+r05_signoff_310,8fb91a4,signoff,310,92337,68.0,0.0,6.2,0,0,14264.6,52.4,make signoff on a clean checkout; SIGNOFF PASS; WNS and hold from the sign-off slack check; cells counted as final DEF instances less taps and fill (the 16 macros may be in); not recounted as the database was not kept
+r06_route_300,9aeece1,signoff-part,300,93815,74.1,0.0,4.1,0,0,14717,56.3,outline 300 um; end-of-line fix at the inner corner; sign-off parasitics slack electrical clocks ir routing only; no clock slew limit; cells counted as final DEF instances less taps and fill (the 16 macros may be in); not recounted as the database was not kept
 r07_route_300,ea7b17e,route,300,,65.2,0.0,6.4,0,0,14439,55.9,clock-path limit 74 ps; tree aim 64 ps and 80 um; flow figures; clock slew report failed at 83.6 ps
-r08_route_300,042b078,route,300,93279,34.8,0.0,8.4,0,0,14558,56.1,tree built to the constraints limit; own reports pass; figures from the path-group table
-r09_signoff_300,75d2dc8,signoff,300,93279,48.7,0.0,7.3,0,0,14334.4,56.1,make signoff on a clean checkout; sign-off run apart with --record; SIGNOFF PASS; WNS and hold from the sign-off slack check at macro pins (estimates)
-r10_release_300,37189ba,signoff,300,93279,48.7,0.0,7.3,0,0,14334.4,56.1,release 1.0: make signoff --release on a clean checkout; SIGNOFF PASS with record compared; figures equal to r09
+r08_route_300,042b078,route,300,93263,34.8,0.0,8.4,0,0,14558,56.1,tree built to the constraints limit; own reports pass; figures from the path-group table; cells recounted on 1.0 final DEF as rebuilt by r09 (93279 took in the 16 macros)
+r09_signoff_300,75d2dc8,signoff,300,93263,48.7,0.0,7.3,0,0,14334.4,56.1,make signoff on a clean checkout; sign-off run apart with --record; SIGNOFF PASS; WNS and hold from the sign-off slack check at macro pins (estimates); cells recounted on 1.0 final DEF (93279 took in the 16 macros)
+r10_release_300,37189ba,signoff,300,93263,48.7,0.0,7.3,0,0,14334.4,56.1,release 1.0: make signoff --release on a clean checkout; SIGNOFF PASS with record compared; figures equal to r09; cells recounted on 1.0 final DEF (93279 took in the 16 macros)
 r11_record_eco,86180e1,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.1 ECO on 1.0's database: lpc-eco sign-off with --record on a clean checkout; SIGNOFF FAIL on rebuilt alone (views of 86180e1 from the wrong database; mended in d2a6191); record written
 r12_release_eco,792f45a,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.1: make signoff --release on a clean checkout; SIGNOFF PASS for lpc and lpc-eco with records compared; 13 of 13 reports on the ECO database
 r13_record_metal,a6acc68,signoff,300,95010,48.6,0.0,7.4,0,0,14559.5,56.4,release 1.2 metal ECO on 1.1's database: lpc-metal sign-off with --record; SIGNOFF PASS (30 checks); record written; 0 cells added/removed/resized/moved; 128 nets rerouted
@@ -18,6 +18,6 @@ r16_trial_4800,7563204,route,300,94125,45.7,0.0,7.6,0,0,14467,56.3,DDR5-4800 gra
 r17_record_4800,058591d,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,lpc-4800 sign-off with --record; SIGNOFF FAIL on electrical alone (slew 325 ps at SS on a net behind test_mode); record written; WNS and hold from the sign-off slack check (hold at an SRAM pin; estimate)
 r18_release_4800,e4ea307,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,release 2.0 with 1.0 to 1.2: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 with records compared; 13 + 17 + 13 reports pass; 173 min; peak 44.9 GB in use
 r18b_signoff_2.0,6df65bc,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,make signoff-2.0 on the built r18 checkout: SIGNOFF PASS lpc-4800 with record compared; 14 reports and path classes pass; 64 min; peak 25.1 GB in use beside CI
-r19_trial_lp,642611e,route,300,68259,39.1,0.0,8.0,0,0,,,release 2.1 first routed run with the macro clock gates: flow report WNS and hold at FF; sign-off power check alone 116.22 mW (2.0 156.05); power breakdown equal; bench passes; 14 of 14 reports on the database; RTL frozen at 642611e
-r20_record_lp,a01f337,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,,lpc-4800-lp sign-off with --record: SIGNOFF PASS 30 checks; record written; power 116.22 mW; hold at an SRAM data input at FF (estimate); 45 min at 8 jobs
-r21_release_lp,fe6ec45,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,,release 2.1 with 1.0 to 2.0: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp with records compared; 13 + 17 + 15 + 15 reports and path classes pass; 208 min; peak 44.4 GB in use
+r19_trial_lp,642611e,route,300,93121,39.1,0.0,8.0,0,0,,56.2,release 2.1 first routed run with the macro clock gates: flow report WNS and hold at FF; sign-off power check alone 116.22 mW (2.0 156.05); power breakdown equal; bench passes; 14 of 14 reports on the database; RTL frozen at 642611e; cells and utilization recounted on 2.1 final DEF (68259 was the synthesis count)
+r20_record_lp,a01f337,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,56.2,lpc-4800-lp sign-off with --record: SIGNOFF PASS 30 checks; record written; power 116.22 mW; hold at an SRAM data input at FF (estimate); 45 min at 8 jobs
+r21_release_lp,fe6ec45,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,56.2,release 2.1 with 1.0 to 2.0: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp with records compared; 13 + 17 + 15 + 15 reports and path classes pass; 208 min; peak 44.4 GB in use

@@ -72,37 +72,121 @@ set clock_slew_aim 70.0
 set clock_slew_limit 74.0
 set clock_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-proc slow_clock_nets {{aim {}}} {
-    if {$aim eq ""} { set aim $::clock_slew_aim }
+# Sign-off holds register clock pins to 60 ps at TT. Where a long leaf wire
+# sets the slew, TT is 0.9 of SS (68.5 ps at SS read 61.4 ps at TT, run
+# r24), so leaves aim at 64 ps at SS. A leaf whose buffer has the largest
+# size and still misses is split: a copy of the buffer on the same input net
+# takes the half of the registers away from it, so no stage is added.
+set leaf_slew_aim 64.0
+
+proc is_register_clock {term} {
+    set inst [$term getInst]
+    expr {[[$term getMTerm] getName] eq "CLK" && ![$inst isBlock]
+        && ![string match ICG* [[$inst getMaster] getName]]}
+}
+
+# Worst slew of the net's loads, and of its register clock pins, in ps.
+proc load_slews {net} {
+    set worst 0.0
+    set worst_register 0.0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set slew [get_property [get_pins [$load getName]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+        if {[is_register_clock $load] && $slew > $worst_register} { set worst_register $slew }
+    }
+    list $worst $worst_register
+}
+
+proc slow_clock_nets {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match clkbuf* [$inst getName]] && ![string match ICG* $master]} continue
         foreach term [$inst getITerms] {
             if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
-            set worst 0.0
-            foreach load [[$term getNet] getITerms] {
-                if {[$load getIoType] ne "INPUT"} continue
-                set slew [get_property [get_pins [$load getName]] slew_max]
-                if {$slew > $worst} { set worst $slew }
+            lassign [load_slews [$term getNet]] worst worst_register
+            if {$worst > $::clock_slew_aim || $worst_register > $::leaf_slew_aim} {
+                lappend found [list $inst [$term getNet] $worst $worst_register]
             }
-            if {$worst > $aim} { lappend found [list $inst [$term getNet] $worst] }
         }
     }
     return $found
+}
+
+proc centre {terms} {
+    set x 0
+    set y 0
+    foreach term $terms {
+        set box [[$term getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+}
+
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The loads are halved across the longer side of their bounding box, and the
+# copy takes the half whose centre lies further from the buffer.
+proc split_leaf {inst net} {
+    set block [ord::get_db_block]
+    set loads [lmap term [$net getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set term
+    }]
+    set points [lmap term $loads { list $term {*}[centre [list $term]] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set box [$inst getBBox]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[manhattan [centre $first] $here] > [manhattan [centre $second] $here]} {
+        set moved $first
+    } else {
+        set moved $second
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach term $moved {
+        $term disconnect
+        $term connect $copy_net
+    }
+    lassign [centre $moved] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "clock slew: split %s, %d of its %d loads to %s at (%.1f, %.1f)" [$inst getName] \
+        [llength $moved] [llength $loads] [$copy getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 proc repair_clock_slew {} {
     upvar #0 clock_sizes sizes
     set db [ord::get_db]
     foreach found [slow_clock_nets] {
-        lassign $found inst net worst
+        lassign $found inst net worst worst_register
         set master [[$inst getMaster] getName]
         set index [lsearch -exact $sizes $master]
-        if {$index >= 0 && $index < [llength $sizes] - 1} {
-            set larger [lindex $sizes [expr {$index + 1}]]
-            $inst swapMaster [$db findMaster $larger]
-            puts [format "clock slew: %s %s to %s, load slew %.1f ps" [$inst getName] $master $larger $worst]
+        while {$index >= 0 && $index < [llength $sizes] - 1
+               && ($worst > $::clock_slew_aim || $worst_register > $::leaf_slew_aim)} {
+            incr index
+            $inst swapMaster [$db findMaster [lindex $sizes $index]]
+            puts [format "clock slew: %s %s to %s, load slew %.1f ps, register clock pins %.1f ps" \
+                [$inst getName] $master [lindex $sizes $index] $worst $worst_register]
+            set master [lindex $sizes $index]
+            lassign [load_slews $net] worst worst_register
+        }
+        if {$index >= 0 && $worst_register > $::leaf_slew_aim} {
+            split_leaf $inst $net
             continue
         }
         if {$worst <= $::clock_slew_limit} continue
@@ -110,15 +194,8 @@ proc repair_clock_slew {} {
             if {[$term getIoType] ne "INPUT"} continue
             set term
         }]
-        set x 0
-        set y 0
-        foreach term $loads {
-            set box [[$term getInst] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+        set location [lmap value [centre $loads] { expr {$value / double($dbu)} }]
         insert_buffer -buffer_cell [lindex $sizes end] -net [$net getName] -location $location \
             -buffer_name clkbuf_slew -net_name clknet_slew
         puts [format "clock slew: buffered %s after %s at (%.1f, %.1f), load slew %.1f ps" [$net getName] \

@@ -50,6 +50,23 @@ lpc-4800-lp,setup_slack_ns,0.039962
 lpc-4800-lp,synth_cells,68243
 lpc-4800-lp,timed_endpoints,108576
 lpc-4800-lp,wire_length_um,1.29307e+06
+lpc-compact,bench_read_cycles_per_pair,4
+lpc-compact,bench_second_fetch_cycles,2
+lpc-compact,bench_write_cycles_per_pair,4
+lpc-compact,bench_write_latency_cycles,7
+lpc-compact,cell_area_um2,14607.7
+lpc-compact,core_area_um2,70643.2
+lpc-compact,die_area_um2,72900
+lpc-compact,excepted_endpoints,34
+lpc-compact,exceptions,11
+lpc-compact,hold_slack_ns,0.001521
+lpc-compact,max_delays_ns,5.831
+lpc-compact,period_ns,0.833
+lpc-compact,power_mw,117.651
+lpc-compact,setup_slack_ns,0.05116
+lpc-compact,synth_cells,68243
+lpc-compact,timed_endpoints,108576
+lpc-compact,wire_length_um,1.46139e+06
 lpc-eco,bench_read_cycles_per_pair,4
 lpc-eco,bench_second_fetch_cycles,2
 lpc-eco,bench_write_cycles_per_pair,4

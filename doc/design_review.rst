@@ -6,7 +6,8 @@ kind of failure: ordinary operation, then limits, errors and mode changes, then 
 later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`` added cases T1 to T8, and a
 reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 as built added E5 to E7, and a
 reading of the release 1.2 plan added cases M1 to M3, a reading of the release 2.0 plan, the DDR5-4800 grade,
-added cases G1 to G5, and a reading of the release 2.1 plan, power recovery on the grade, added case P1. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
+added cases G1 to G5, a reading of the release 2.1 plan, power recovery on the grade, added case P1, and a reading
+of the release 3.0 plan, the compact derivative, added cases C1 to C3. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
 named by their plusargs (Verification).
 
 .. list-table::
@@ -288,3 +289,35 @@ named by their plusargs (Verification).
        the build covers them. The enable budget counts the gate and the buffer, about 57 ps at SS
      - Clock slew report at SS and FF in both modes on 2.1's database, with the 18 macro clock pins listed (at most
        31.7 ps at SS, run r19, and in ``make signoff``); sign-off ``electrical`` of ``lpc-4800-lp`` (run r20)
+   * - C1
+     - high
+     - Both arrangements first planned for the 270 um L put the write buffer's pin edge east of the notch's west edge
+       (x = 135 um). Its 1,030 or so nets go to the compressor and the scheduler write port registers west of that
+       line, so they would cross it below the notch beside the read return and the control nets, where over a macro
+       row only M6 runs horizontally: 1,750 to 2,250 nets on about 2,500 tracks
+     - The write buffer keeps its pins west of the line, either as a column facing west into a channel against the
+       return queue (A) or as a one-high facing pair between the return-queue rows and the staging pair (B). Both
+       were compared at global route, and the register files stand by the inner corner
+     - Global-route trials of A and B with congestion maps and the count of nets across the line (run r22): A 1,745
+       overflowed gcell edges and 150 of the write buffer's nets across, B none and 2; B built to sign-off with no
+       overflow before detailed routing (run r23)
+   * - C2
+     - medium
+     - The requirements' starting utilization of 53% sized the outline of 1.0 to 2.1. At 270 um the macros alone fill
+       42% of the core and the start is near 65.5%, so the floorplan check would fail 3.0 if it kept 53%, or the
+       target would move without a record if it took the new figure silently
+     - 53% stays the target of 1.0 to 2.1. 3.0's start follows from the die's budget: the release 3.0 note derives
+       65.7% from 2.1's netlist at the floorplan over the 270 um L's core, and the floorplan check holds 3.0 to that
+       figure within one point
+     - Floorplan check of 3.0 in CI and in the reports of ``make signoff``, seen to fail in CI on a floorplan with a
+       fifth of its cells left out; the derivation in the release 3.0 note
+   * - C3
+     - medium
+     - ``lpc-compact`` holds ports and pin order against 1.0 and bounds only the bounding box, so a 270 um box with a
+       130 x 130 um notch would pass while taking 1,325 um2 of the scheduler's slot, and a later pin run that moved a
+       notch pin would pass while the integration notes kept the old place
+     - The floorplan check of 3.0 holds the notch to the north-east quarter, its inner corner within a site and a row
+       of the die's middle. The LEF of ``views/3.0`` is committed and the sign-off's ``rebuilt`` check holds every
+       pin's coordinates from then on, and the integration notes take theirs from it
+     - Floorplan check of 3.0 in CI, seen to fail on a notch 5 um off the quarter; ``rebuilt`` of ``lpc-compact`` on
+       ``views/3.0`` (runs r24 and r25)

@@ -111,6 +111,100 @@ held by ``lpc-4800-lp``'s frozen check against 1.0's final layout, so it replace
   with the GDS, netlist and SPEF into ``build/lpc_4800_lp/views``.
 - Test: scan_en opens every macro gate in shift, so the macros see every clk_scan edge as in 2.0.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 built again into a smaller L for the cost-reduced die (Release 3.0: compact derivative of
+release 2.1). Function, registers (ID 0x4C50_0320), clocks, port budgets, ports and the edge and order of every pin
+are 2.1's, held by ``lpc-compact``'s frozen check of ports and pin order against 1.0's final layout. The outline and
+the pins' places move.
+
+- Outline: a 270 x 270 um bounding box whose north-east quarter, 135 x 135 um from the inner corner at (135.000,
+  135.000) um to the box's north-east corner, is the notch. The inner corner lies on the site and row grid at the
+  box's middle exactly. The LEF in ``views/3.0`` gives the L as two OVERLAP rectangles, (0, 0) to (270, 135) and
+  (0, 135) to (135, 270). The L is 54,675 um2, 19% less than 2.1's box of 90,000 um2 in die area.
+- Pins: the layers and depths of 1.0 (M4 and M6 on vertical edges, M5 and M7 on horizontal ones, 0.192 um deep,
+  notch pins 0.128 um inside the L). Each edge's segments share it in proportion to their pin counts, in 1.0's
+  order. The densest segment has 4.7 pins a um (the notch south edge's phase and control pins; its read data has
+  4.5), against 5.5 for 2.1's write flits.
+- Views: ``views/3.0/`` holds the LEF, Liberty at SS and FF and both modes' SDC, and ``make compact-views`` writes
+  them with the GDS, netlist and SPEF into ``build/lpc_compact/views``.
+- Supply: the M9 straps are 2 um wide on a 6.4 um pitch (8.0 um in 2.1), to carry about the same power from 23%
+  less area. Bump sources for sign-off sit on the same 50 um grid as 2.1's.
+
+.. list-table:: Pins of release 3.0, from ``views/3.0/lpc.lef``
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Layers
+     - Span (um)
+   * - West
+     - Read return (``host_rdata*``)
+     - 266
+     - 133 M4, 133 M6
+     - 6.30 to 82.70
+   * - West
+     - Requests (``host_req_*``)
+     - 42
+     - 21 M4, 21 M6
+     - 83.96 to 95.76
+   * - West
+     - Write flits (``host_wdata*``)
+     - 258
+     - 129 M4, 129 M6
+     - 97.07 to 171.15
+   * - Notch west
+     - Write control (``sch_wr_valid``, ``sch_wr_ready``, ``sch_wr_addr``, ``sch_wr_flag``)
+     - 42
+     - 21 M4, 21 M6
+     - 137.10 to 146.51
+   * - Notch west
+     - ``sch_wr_data[511:256]``
+     - 256
+     - 128 M4, 128 M6
+     - 147.71 to 206.10
+   * - Notch west
+     - ``sch_wr_data[255:0]``
+     - 256
+     - 128 M4, 128 M6
+     - 207.32 to 265.74
+   * - Notch south
+     - Read commands (``sch_rd_cmd_*``)
+     - 40
+     - 20 M5, 20 M7
+     - 137.10 to 145.81
+   * - Notch south
+     - ``sch_dfi_phase``, ``sch_rd_valid``, ``sch_rd_id``, ``sch_rd_flag``
+     - 16
+     - 8 M5, 8 M7
+     - 147.04 to 150.42
+   * - Notch south
+     - ``sch_rd_data``
+     - 512
+     - 256 M5, 256 M7
+     - 151.64 to 265.81
+   * - South
+     - Register port and ``reg_cfg_phase``
+     - 84
+     - 42 M5, 42 M7
+     - 112.67 to 130.90
+   * - South
+     - ``clk_mc``, ``clk_scan``, ``div_sync``, resets
+     - 6
+     - 3 M5, 3 M7
+     - 132.49 to 137.49
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - 17 M5, 17 M7
+     - 139.55 to 176.91
+
+Notch pins reach from 134.680 to 134.872 um in x (notch west edge) or in y (notch south edge), the others from the box
+edge to 0.192 um inside it.
+The spans run south to north or west to east, in um from the box origin, from pin centre to pin centre.
+
 Views
 -----
 

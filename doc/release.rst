@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of ``lpc`` is commit ``b2227b7``. It is release 2.1 built again into a 270 x 270 um L whose north-east
+135 x 135 um quarter is the notch, for the cost-reduced die (Release 3.0: compact derivative of release 2.1): the same
+RTL, bench, function, registers (ID 0x4C50_0320), clocks, port budgets, ports and pin order, in 19% less die area.
+There is no RTL patch and no bench patch. The release 3.0 note (``doc/compact_3.0.rst``) derives the outline's
+starting utilization, compares the two arrangements of the write buffer and gives 3.0's figures against 2.1's.
+
+Run r22 judged the two arrangements of the write buffer at global route and chose B. Run r23 routed it and gave the
+timing ECO a clock slew step. Run r24, the first sign-off of ``lpc-compact`` with ``--record``, failed ``clocks`` on
+three register clock pins at 61.3 ps at TT, which the ECO now repairs by splitting the leaf. Run r25 signed off
+``lpc-compact`` with ``--record`` at ``50e1e76`` (SIGNOFF PASS, 30 checks), and every project report passed on its
+database. ``b2227b7`` holds that design with r25's record, and run r26 is ``make signoff`` of all six configurations
+on a clean checkout of it. ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - Sources
+     - ``grade/compact/design.json``
+     - 2.1's patches applied by ``make compact-src`` to a copy in ``build/lpc_compact/src``, shown equal to 2.1's
+       copy in CI
+   * - Flow
+     - ``tools/grade.mk`` with 3.0's folders (``make compact-*``); ``grade/compact/flow`` (floorplan, macros, pins,
+       power grid, timing ECO) ahead of 2.1's and the grade's stage scripts
+     - No stage of 1.x, 2.0 or 2.1 reads a file of 3.0
+   * - Floorplan trials
+     - ``make compact-trial-A``, ``make compact-trial-B``; ``scripts/route_trial.tcl``, ``scripts/route_trial.py``
+     - Run r22, with the congestion maps in ``doc/reports``
+   * - Sign-off configuration
+     - ``signoff/lpc_compact.toml``, with the locked ``signoff/lpc_compact.limits.toml``
+     - A frozen table of ports and pin order against 1.0's final layout, its own record
+   * - Released views
+     - ``views/3.0/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make compact-release``; ``lpc-compact``'s ``rebuilt`` check holds them equal to the rebuilt views
+   * - Floorplan check
+     - ``scripts/check_floorplan.py`` with ``--utilization 65.7 --notch-quarter``
+     - Seen to fail in CI on a notch 5 um off the quarter and on a floorplan without a fifth of its cells
+   * - Digest of 2.1's released GDS
+     - ``views/2.1/lpc_gds.digest``
+     - Written from r21's GDS; ``make gds-digests`` compares it with the rebuilt GDS
+
 Release 2.1
 -----------
 
@@ -46,6 +92,79 @@ project report passed on 2.1's database (15 of 15), and the figures are in the R
    * - Digest of 2.0's released GDS
      - ``views/2.0/lpc_gds.digest``
      - Written from r18's GDS; ``make gds-digests`` compares it with the rebuilt GDS
+
+Figures of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r20 (``runs/r20_record_lp.rst``), the sign-off of ``lpc-4800-lp`` on the database of run
+r19, from the project's reports on that database (``runs/r19_trial_lp.rst``, ``doc/reports/*_2.1.txt``), and from
+run r21 (``runs/r21_release_lp.rst``), ``make signoff`` on a clean checkout of ``fe6ec45``, whose sign-off figures
+equal r20's. Timing
+is sign-off's, with extracted parasitics and 5% OCV. A figure marked *estimate* rests on the SRAM and register-file
+views, which are typical only. The release 2.1 note (``doc/power_2.1.rst``) has the power breakdown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (2.1)
+     - 2.0 (r18)
+     - 2.1
+     - Source
+   * - Power at most 130 mW at TT in mode func under ``test=workload`` seed 1, over the whole run
+     - 156.1 mW
+     - 116.2 mW (estimate): macros 86.3 mW (63.8 assumed, 18.8 on the clock pins), standard cells 29.9 mW
+     - sign-off ``power`` (r20); ``make power-breakdown``
+   * - clk_mc 833 ps, clk_dfi 1,666 ps, clk_cfg 3,332 ps; setup at SS with 5% OCV
+     - +54.9 ps
+     - +40.0 ps WNS (func), ``host_rdata_ready`` into an existing gate's enable; macro gate enables +52.8 ps,
+       between clk_mc flops +46.1 ps, clk_mc to clk_cfg +192.8 ps, to clk_dfi +203.6 ps, clk_dfi to clk_mc +114.0 ps;
+       shift met by 4.74 ns
+     - sign-off ``slack``; slack by path class (``doc/reports/path_classes_2.1.txt``)
+   * - Hold at SS and FF, both modes, 8 ps of uncertainty
+     - +6.5 ps at FF
+     - +6.4 ps at FF, at an SRAM data input (estimate); +24.0 ps at SS; macro gate enables +68.8 ps at FF
+     - sign-off ``slack``; path classes
+   * - Host ports 410 ps, scheduler ports 730 ps of clk_dfi, register port 2.0 ns of clk_cfg
+     - +83.4 and +163.3 ps at the host ports
+     - +34.3 ps (host input), +187.5 ps (host output), +418.8 and +681.8 ps (scheduler), +1,016.0 and +1,081.4 ps
+       (register port); port skew 11.1, 12.3 and 1.5 ps at SS
+     - path classes; sign-off ``clocks``
+   * - Insertion clk_mc at most 350 ps, clk_dfi and clk_cfg at most 420 ps (SS)
+     - mean 269.0, 265.0, 267.3 ps
+     - mean 267.0 ps (latest 289.9), 260.1 ps (269.9), 255.0 ps (257.1); macro clock pins 255.3 to 286.0 ps
+     - clock report at SS (r21; ``doc/reports/clock_2.1.txt`` from r19)
+   * - Skew at most 80 ps, within each clock and across clk_mc and clk_dfi, at SS and FF
+     - 33.8 ps across at SS, 32.4 at FF
+     - 41.7, 22.7 and 16.4 ps; 42.7 ps across clk_mc and clk_dfi at SS, 43.7 ps at FF; clk_scan 49.2 ps
+     - clock reports at SS and FF in both modes (r21)
+   * - Clock slew at most 74 ps on every clock-tree pin at SS, both modes
+     - 68.0 ps at SS
+     - 63.1 ps at SS and 52.9 ps at FF over 21,903 pins; the 18 macro clock pins at most 31.7 ps at SS
+     - clock slew report (r19 and r21, ``doc/reports/clock_slew_2.1.txt``)
+   * - SLVT share at most 28% of instances
+     - 9.01%
+     - 6.89%
+     - ``scripts/slvt_share.py``
+   * - Static IR drop at most 3% a rail
+     - 1.37% and 1.75%
+     - 0.74% VDD, 1.34% VSS (estimate)
+     - sign-off ``ir``
+   * - Throughput at most 4.0 clk_mc cycles a pair each way; write latency at most 12; second fetch at most 6
+     - 4.0, 4.0; 7; 2
+     - 4.0, 4.0; 7; 2
+     - bench of ``lpc-4800-lp``
+   * - Outline, pins and pin order of 1.0; spare reach at most 20 um
+     - no change; 20.0 um
+     - no change of ports, pins, pin order or outline; 94 clusters, 20.0 um
+     - sign-off ``frozen``; placement log
+   * - Coverage and mutants
+     - 30 of 30; second draw 29 of 30
+     - 779 of 779 lines, 394 of 394 branches; 30 of 30 and 20 of 20; second draw 30 of 30 and 20 of 20
+     - sign-off ``coverage`` and ``mutants``; ``--seed 2``
+
+2.1's RTL is 2.0's with the macro gate patch, frozen at ``642611e`` once run r19, routed with the patch, had
+non-negative setup at SS and 116.22 mW by the breakdown. The breakdown showed no other class that called for a
+change of at least 1 mW except the clock tree (4.8 mW), which 2.1 leaves as 2.0 built it (Open).
 
 Release 2.0
 -----------

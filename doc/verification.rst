@@ -615,6 +615,16 @@ macro, whose model neither writes nor changes its read data when ce_in, wen_in o
 not catch it. A gate whose output stands still is caught: in the second draw, the write clock of a register file
 stuck at 1 fails ``test=latency``.
 
+Release 3.0 bench
+-----------------
+
+Release 3.0 has no RTL or bench patch: its sources are 2.1's patched copy, made again by ``make compact-src``, and
+CI's last step shows the two copies equal by their SHA-256 digests (27 files). CI therefore runs the bench, coverage
+and mutants once, under 2.1's configuration, and 3.0's stream runs only its flow and floorplan checks. The sign-off
+of ``lpc-compact`` runs the bench, coverage and mutant draw again on 3.0's copy, and its gate-level simulation on
+3.0's final netlist (run r25: twelve runs with 2.1's figures, 779 of 779 lines and 394 of 394 branches, 30 of 30
+and 20 of 20 mutants).
+
 Not checked
 -----------
 

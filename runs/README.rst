@@ -119,7 +119,7 @@ of 2.1:
 
 ::
 
-   ok    utilization of the L: 53.1% at the floorplan (34824 um2 of cells and macros, macros 22254 um2, L 65641 um2); 56.2% in this DEF (36879 um2, bounding box 41.0%)
+   ok    utilization of the L: 53.1% at the floorplan (34824 um2 of cells and macros, macros 22254 um2, L 65641 um2); 56.2% in this DEF (36879 um2, bounding box 41.0%); standard cells 31.1% at the floorplan and 36.2% in this DEF of the 40444 um2 outside the macros and their halos
 
 For 3.0 we set ``FLOW`` and the settings from the table and add ``--utilization`` with ``COMPACT_UTILIZATION`` of the
 Makefile and ``--notch-quarter``, as the release's own floorplan check does. These two options decide only whether

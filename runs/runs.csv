@@ -21,3 +21,7 @@ r18b_signoff_2.0,6df65bc,signoff,300,94125,54.9,0.0,6.5,0,0,14467.3,56.3,make si
 r19_trial_lp,642611e,route,300,93121,39.1,0.0,8.0,0,0,,56.2,release 2.1 first routed run with the macro clock gates: flow report WNS and hold at FF; sign-off power check alone 116.22 mW (2.0 156.05); power breakdown equal; bench passes; 14 of 14 reports on the database; RTL frozen at 642611e; cells and utilization recounted on 2.1 final DEF (68259 was the synthesis count)
 r20_record_lp,a01f337,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,56.2,lpc-4800-lp sign-off with --record: SIGNOFF PASS 30 checks; record written; power 116.22 mW; hold at an SRAM data input at FF (estimate); 45 min at 8 jobs
 r21_release_lp,fe6ec45,signoff,300,93121,40.0,0.0,6.4,0,0,14401.6,56.2,release 2.1 with 1.0 to 2.0: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp with records compared; 13 + 17 + 15 + 15 reports and path classes pass; 208 min; peak 44.4 GB in use
+r22_trial_compact,0c2f5c0,place,270,79242,-16.4,-17.6,10.6,0,,,67.6,arrangement B of release 3.0 placed with ideal clocks (hold before the tree); overflow from the trial's global route; A gave 78334 cells -144.5 ps and 1745 overflow
+r23_route_compact,0c2f5c0,route,270,,37.8,0.0,5.9,0,0,,,first routed runs of release 3.0 in three rounds of the timing ECO; figures of the third round (flow report); its database was replaced by r25's ECO before it was counted
+r24_record_compact,0c2f5c0,signoff,270,,51.0,0.0,1.5,0,0,14608,,lpc-compact sign-off with --record on r23's database: SIGNOFF FAIL on clocks (61.3 ps at TT on 3 register clock pins against 60); cells and utilization not counted before the database was replaced
+r25_record_compact,50e1e76,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,lpc-compact sign-off with --record: SIGNOFF PASS 30 checks; record written; 117.65 mW; die area 72900 um2; 15 of 15 reports and path classes pass; 29 min at 8 jobs

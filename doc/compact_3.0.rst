@@ -144,7 +144,8 @@ Results against 2.1
 -------------------
 
 3.0's figures come from run r25, the sign-off of ``lpc-compact`` on the database at ``50e1e76``, and from the
-project's reports on that database with r25's parasitics. 2.1's come from r20 and r21 on ``fe6ec45``. Utilization
+project's reports on that database with r25's parasitics, and run r26 rebuilt it from a clean checkout with the same
+figures. 2.1's come from r20 and r21 on ``fe6ec45``. Utilization
 and density are the floorplan check's, overflow and global-route wire the routing stage's, power by class the power
 breakdown's. Figures at macro pins and every power figure are estimates on the macros' typical views.
 

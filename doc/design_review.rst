@@ -309,8 +309,8 @@ named by their plusargs (Verification).
      - 53% stays the target of 1.0 to 2.1. 3.0's start follows from the die's budget: the release 3.0 note derives
        65.7% from 2.1's netlist at the floorplan over the 270 um L's core, and the floorplan check holds 3.0 to that
        figure within one point
-     - Floorplan check of 3.0 in CI and in the reports of ``make signoff``, seen to fail in CI on a floorplan with a
-       fifth of its cells left out; the derivation in the release 3.0 note
+     - Floorplan check of 3.0 in CI and in the reports of ``make signoff`` (run r26), seen to fail in CI on a
+       floorplan with a fifth of its cells left out; the derivation in the release 3.0 note
    * - C3
      - medium
      - ``lpc-compact`` holds ports and pin order against 1.0 and bounds only the bounding box, so a 270 um box with a
@@ -320,4 +320,4 @@ named by their plusargs (Verification).
        of the die's middle. The LEF of ``views/3.0`` is committed and the sign-off's ``rebuilt`` check holds every
        pin's coordinates from then on, and the integration notes take theirs from it
      - Floorplan check of 3.0 in CI, seen to fail on a notch 5 um off the quarter; ``rebuilt`` of ``lpc-compact`` on
-       ``views/3.0`` (runs r24 and r25)
+       ``views/3.0`` (runs r24, r25 and r26)

@@ -14,8 +14,12 @@ Run r22 judged the two arrangements of the write buffer at global route and chos
 timing ECO a clock slew step. Run r24, the first sign-off of ``lpc-compact`` with ``--record``, failed ``clocks`` on
 three register clock pins at 61.3 ps at TT, which the ECO now repairs by splitting the leaf. Run r25 signed off
 ``lpc-compact`` with ``--record`` at ``50e1e76`` (SIGNOFF PASS, 30 checks), and every project report passed on its
-database. ``b2227b7`` holds that design with r25's record, and run r26 is ``make signoff`` of all six configurations
-on a clean checkout of it. ``signoff/pending`` is empty.
+database. ``b2227b7`` holds that design with r25's record. Run r26, ``make signoff`` on a clean checkout of
+``b2227b7`` under the release bars, ended in one pass (206 minutes) with the GDS of 1.0, 1.1, 1.2, 2.0 and 2.1 equal
+to their committed digests and SIGNOFF PASS for ``lpc``, ``lpc-eco``, ``lpc-metal``, ``lpc-4800``, ``lpc-4800-lp``
+and ``lpc-compact``, the last with 31 checks, its figures equal to r25's record. Every project report passed on
+3.0's database (15 of 15), and the figures are in the README, the release 3.0 note and
+``doc/reports/signoff_r26.txt``. ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1

@@ -107,5 +107,9 @@ which the tree's repair closed (+14.4 ps after the tree). We build 3.0 on B. The
 M7 in each bin, with power straps not taken off, so the colours compare the two trials and are not a fill figure.
 The excerpts ``route_trial_3.0_A.txt`` and ``route_trial_3.0_B.txt`` hold the trial reports.
 
+The floorplan check passes on B's placed database (65.7% of the L at the floorplan, 67.6% placed). On A's it fails
+the scan chain trace of chain 3, a net after ``u_host_if.u_flit.read_pointer[0]`` that leads to no scan input. We did
+not follow that up, since A was dropped.
+
 Not checked here: detailed routing of either trial, and hold. The guide-based figures count each net once a bin and
 layer, so they are relative.

@@ -26,3 +26,4 @@ r23_route_compact,0c2f5c0,route,270,,37.8,0.0,5.9,0,0,,,first routed runs of rel
 r24_record_compact,0c2f5c0,signoff,270,,51.0,0.0,1.5,0,0,14608,,lpc-compact sign-off with --record on r23's database: SIGNOFF FAIL on clocks (61.3 ps at TT on 3 register clock pins against 60); cells and utilization not counted before the database was replaced
 r25_record_compact,50e1e76,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,lpc-compact sign-off with --record: SIGNOFF PASS 30 checks; record written; 117.65 mW; die area 72900 um2; 15 of 15 reports and path classes pass; 29 min at 8 jobs
 r26_release_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,release 3.0 with 1.0 to 2.1: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 2.1 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp lpc-compact with records compared; 13 + 17 + 15 + 15 + 15 reports and path classes pass; 206 min; peak 46.7 GB in use
+r27_alone_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,make signoff-3.0 (31 min 16 s) then make signoff-2.1 (40 min 50 s) on r26's built checkout at 8 jobs: SIGNOFF PASS lpc-compact and lpc-4800-lp; 15 + 15 reports and path classes pass; figures of 3.0 equal r26's

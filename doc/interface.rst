@@ -168,7 +168,8 @@ Write flits
 
 Each write takes exactly four flits, flit 0 first. The flits of successive writes follow the order of the write
 requests. A flit may be transferred before, with or after its write request. The block takes one flit per clk_mc cycle
-at most. Writes get no response.
+at most. Writes get no response. The mesh must send the flits of every accepted write without waiting for a read
+return.
 
 Read return
 ~~~~~~~~~~~
@@ -302,10 +303,11 @@ Register port
 -------------
 
 A request is held (``reg_req`` high, fields stable) until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high for
-exactly one clk_cfg cycle for each request, and ``reg_rdata`` is valid in that cycle (0 for a write). The requester
+exactly one clk_cfg cycle for each request, and ``reg_rdata`` is valid in that cycle (0 for a write). Outside
+rst_cfg_n, ``reg_ack`` rises at the second clk_cfg edge after the edge that raises ``reg_req``. The requester
 drops ``reg_req`` in the cycle after the ack. The block takes a new request only after it has seen ``reg_req`` low.
 Addresses are byte addresses of 32-bit registers. A write to a read-only or unmapped address is acknowledged and
-ignored, and an unmapped address reads 0.
+ignored, and an unmapped address reads 0. Every address not in the table, unaligned ones included, is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +322,8 @@ ignored, and an unmapped address reads 0.
      - CONTROL
      - RW
      - 0x0000_0001
-     - bit 0 COMPRESS_ENABLE (0: every pair plain). Bit 1 COUNTER_CLEAR: writing 1 clears every counter, reads 0
+     - bit 0 COMPRESS_ENABLE (0: every pair plain). Bit 1 COUNTER_CLEAR: writing 1 clears every counter, reads 0.
+       Bits 31:2 read 0
    * - 0x04
      - ENCODING_ENABLE
      - RW
@@ -357,7 +360,7 @@ ignored, and an unmapped address reads 0.
      - SECOND_FETCHES
      - RW
      - 0
-     - half 1 commands accepted by the scheduler
+     - half 1 commands accepted by the scheduler, each acceptance (commands issued again after rst_dfi_n included)
    * - 0x20
      - PLAIN_PAIRS
      - RW
@@ -373,8 +376,9 @@ The eleven counters are 32 bits and saturate. A counter that reaches 0xFFFF_FFFF
 cleared by COUNTER_CLEAR or reset by rst_cfg_n. A write to a counter's address loads all 32 bits of ``reg_wdata`` into
 it, so one counter can be restarted without COUNTER_CLEAR. The events that would have been added in the clk_cfg cycle of
 the write are lost, and the counter holds the written value. An event is counted at most three clk_cfg cycles after it
-happens at its port (a pair is counted as sent when it enters the compressed write buffer). Events during rst_cfg_n or
-in the cycle of a COUNTER_CLEAR write may be lost.
+happens at its port (a pair is counted as sent when it enters the compressed write buffer). Events during rst_cfg_n,
+in the cycle of a COUNTER_CLEAR write, or from the last clk_cfg edge before a clk_mc clear to the end of rst_mc_n may be
+lost, and so may the DIV_SYNC_ERROR of a pulse in that time.
 
 STATUS.COUNTER_SATURATED is set at the clk_cfg edge after any clk_cfg cycle in which one of the eleven counters holds
 0xFFFF_FFFF and that counter is not written, cleared by COUNTER_CLEAR or reset in the same cycle. It then stays 1 until
@@ -467,7 +471,7 @@ domain clock at which the first stage samples the port low.
 - A transfer at an edge where the ready is high is accepted and completed normally, or cleared by a reset of its
   domain as a whole, never half taken.
 - Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
-  cycles. A shorter pulse may be missed, or may act as a full reset.
+  cycles. A shorter pulse is not allowed.
 - Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
   least once, 12 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
   and ``rst_cfg_n`` are released. The order of the releases is free.
@@ -499,9 +503,12 @@ Reset of one domain alone
 Latency and throughput
 ----------------------
 
+Each latency ends at the edge that launches the access or command onto the scheduler port, the first edge after which
+its valid shows it, and not at the later edge at which the scheduler samples it.
+
 - Throughput is one pair every four clk_mc cycles in each direction at once, with both 32 B flit ports busy.
-- Write latency: from the clk_mc edge that transfers a pair's last flit (its request already accepted) to the first
-  clk_mc edge at which ``sch_wr_valid`` shows the pair's first access, at most 12 clk_mc cycles with the block otherwise
-  idle and ``sch_wr_ready`` high.
-- Second-fetch latency: from the clk_dfi edge at which a plain half 0 is returned to the first clk_dfi edge at which
-  ``sch_rd_cmd_valid`` shows its half-1 command, at most 6 clk_dfi cycles with ``sch_rd_cmd_ready`` high.
+- Write latency: from the clk_mc edge that transfers a pair's last flit (its request already accepted) to the clk_mc
+  edge after which ``sch_wr_valid`` first shows the pair's first access, at most 12 clk_mc cycles with the block
+  otherwise idle and ``sch_wr_ready`` high.
+- Second-fetch latency: from the clk_dfi edge at which a plain half 0 is returned to the clk_dfi edge after which
+  ``sch_rd_cmd_valid`` first shows its half-1 command, at most 6 clk_dfi cycles with ``sch_rd_cmd_ready`` high.

@@ -283,8 +283,8 @@ The others were decided while modelling and must be added as written.
 - Every acceptance at the scheduler write port reaches clk_mc, also when rst_dfi_n clears the port on the next edge.
   The write buffer rewinds only to the oldest access that the scheduler has not accepted, so every access reaches the
   scheduler exactly once.
-- ``sch_wr_valid`` and ``sch_rd_cmd_valid`` are low from the second synchronizer stage of rst_dfi_n, like the
-  readies, so no transfer happens at the clearing edge even if the scheduler's own reset lags ours.
+- ``sch_wr_valid`` and ``sch_rd_cmd_valid`` are low from E4 of rst_dfi_n, like the readies, so no transfer happens at
+  the clearing edge even if the scheduler's own reset lags ours.
 - After rst_dfi_n the entries are issued again only once the clear has ended and the data captured before it has
   reached the entry state. Data in the decode stage wins over the reissue of its entry.
 - An acceptance at an edge at which clk_mc is cleared belongs to the cleared state and is not reported.

@@ -227,8 +227,8 @@ stage. The interface note gives the minimum lengths and what each reset alone do
 Pipeline and latency
 --------------------
 
-Write latency is counted from the edge that takes a pair's last flit to the first edge at which the scheduler sees
-the pair's first access.
+Both latencies end where the interface (Latency and throughput) ends them, at the edge that launches the access or
+command onto the scheduler port.
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +245,11 @@ the pair's first access.
      - 1
    * - Wait for the next clk_dfi edge and port register
      - up to 2
-   * - Seen by the scheduler
-     - 1
    * - Total
-     - at most 11, against 12
+     - at most 10, against 12
 
 Second-fetch latency, in clk_dfi cycles: 1 into the read-data port register, 1 to read the entry state and decode the
-flag, 1 for command arbitration, 1 into the command port register, 1 to be seen. That is 5 against 6.
+flag, 1 for command arbitration, 1 into the command port register. That is 4 against 6.
 
 Each stage carries at most one SRAM access or one 64-bit add and compare in a clk_mc cycle. The SRAM clock-to-output
 time (218 ps in the typical view, 240 ps with the 10% derate of a typical-only view) leaves no room for logic before

@@ -72,12 +72,18 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off the six releases: the rebuilt GDS of 1.0, 1.1, 1.2, 2.0 and 2.1 against their committed
-# digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, then the project's reports on the databases of 1.1,
-# 1.2, 2.0, 2.1 and 3.0. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this block holds up to
-# 14 GB, and three side by side ran out of memory in r14, so at most two run at once.
-signoff: route eco-views eco-synth metal-views metal-synth grade-views grade-synth lp-views lp-synth compact-views \
-  compact-synth
+# make signoff signs off release 3.1, the block that replaces 3.0: 1.0's layout, whose ports and pin order 3.1's
+# frozen check compares, then 3.1 from RTL to GDS, its sign-off run and the project's reports on its database.
+signoff: route repair-views repair-synth
+	$(call run_steps,repair-signoff-run repair-reports repair-path-classes)
+
+# Releases 1.0 to 3.0 stay as they were signed off, and their targets are outside make signoff and make ci. make
+# signoff-releases is the make signoff of b2227b7 (run r26): the rebuilt GDS of 1.0, 1.1, 1.2, 2.0 and 2.1 against
+# their committed digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, then the project's reports on the
+# databases of 1.1, 1.2, 2.0, 2.1 and 3.0. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this
+# block holds up to 14 GB, and three side by side ran out of memory in r14, so at most two run at once.
+signoff-releases: route eco-views eco-synth metal-views metal-synth grade-views grade-synth lp-views lp-synth \
+  compact-views compact-synth
 	$(call run_steps,gds-digests signoff-all eco-reports metal-reports grade-reports grade-path-classes lp-reports \
 	  lp-path-classes compact-reports compact-path-classes)
 
@@ -343,6 +349,30 @@ $(COMPACT_TARGETS): compact-%:
 signoff-3.0: route compact-views
 	$(call run_steps,compact-signoff-run compact-reports compact-path-classes)
 
+# RELEASE 3.1: 3.0 WITH TWO RTL FAULTS REPAIRED
+# 3.1 is release 3.0 with the room count of the return queue and the write buffer, and the divider's direct load,
+# repaired by the patches in grade/3.1 on top of 2.1's, in a copy of its own. It is laid out again by 3.0's rules
+# and settings, with its own timing ECO (grade/3.1/flow) ahead of them. Each repair- target is the grade- target of
+# the same name in that make.
+REPAIR_ROOT ?= build/lpc_repair
+REPAIR_PATCHES := $(LP_PATCHES) $(sort $(wildcard grade/3.1/*.patch))
+REPAIR_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(REPAIR_ROOT) GRADE_PATCHES="$(REPAIR_PATCHES)" \
+  GRADE_DESIGN=grade/3.1/design.json \
+  GRADE_SETTINGS="grade/3.1/flow grade/compact/flow grade/4800_lp/flow grade/4800/flow" \
+  GRADE_CONFIG=signoff/lpc_repair.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-repair GRADE_RELEASE_DIR=views/3.1 \
+  GRADE_PICTURE=doc/layout_3.1.png FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) \
+  FLOORPLAN_NOTCH=quarter
+REPAIR_TARGETS = repair-src repair-rtl-check repair-bench repair-synth repair-place repair-layout repair-views \
+  repair-release repair-picture repair-signoff-run repair-reports repair-path-classes
+
+.PHONY: $(REPAIR_TARGETS) signoff-3.1
+$(REPAIR_TARGETS): repair-%:
+	$(REPAIR_MAKE) grade-$*
+
+# make signoff-3.1 builds and signs off 3.1 alone, with 1.0's layout for its frozen check.
+signoff-3.1: route repair-views
+	$(call run_steps,repair-signoff-run repair-reports repair-path-classes)
+
 # FLOORPLAN TRIALS OF 3.0
 # make compact-trial-A and compact-trial-B build 3.0 through the clock tree with the write buffer placed by
 # arrangement A or B, each in a folder of its own, and judge it at global route: overflow, the wires across the
@@ -356,16 +386,28 @@ compact-trial-%:
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-# The steps of the releases, of the grade, of release 2.1 and of release 3.0 run side by side, each in its own
-# folders, and each stream's output is shown when it ends. The sources of 3.0 and 2.1 are compared afterwards,
-# even when a stream has failed.
+# make ci checks release 3.1 in two streams side by side, each shown when it ends: sign-off's lock, design, bench,
+# coverage and mutants, and the flow through global placement with the checks that follow it and the floorplan
+# check seen to fail on two bad inputs.
 CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
 GRADE_CI_STEPS = ci-grade-signoff ci-grade-flow ci-grade-place-log ci-grade-equiv ci-grade-early ci-grade-floorplan
 COMPACT_CI_STEPS = $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS)) ci-grade-notch-demo ci-grade-utilization-demo
 
 .PHONY: ci-releases ci-grade ci-lp ci-compact ci-same-sources ci-notch-demo ci-utilization-demo ci-grade-signoff \
-  $(COMPACT_CI_STEPS)
+  $(COMPACT_CI_STEPS) ci-repair-signoff ci-repair-flow ci-releases-all
+# The patched copy is made once, before the streams, which then take it as it is.
 ci:
+	$(REPAIR_MAKE) grade-src
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-repair-signoff ci-repair-flow
+
+ci-repair-signoff:
+	$(call run_steps_with,$(REPAIR_MAKE) -o grade-src,ci-grade-signoff)
+
+ci-repair-flow:
+	$(call run_steps_with,$(REPAIR_MAKE) -o grade-src,$(COMPACT_CI_STEPS))
+
+# The CI of b2227b7, for releases 1.0 to 3.0.
+ci-releases-all:
 	status=0; $(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-releases ci-grade ci-lp ci-compact \
 	  || status=$$?; $(MAKE) --no-print-directory ci-same-sources || status=1; exit $$status
 

@@ -671,6 +671,8 @@ def check_chains(design, masters, components):
     def is_buffer(master_name):
         return re.match(r"(BUF|HB|INV|CKINV)", master_name) is not None
 
+    # A timing repair can rebuffer a scan net through a long run of inverters and buffers: nine from the last flop
+    # of chain 13 to its port in 3.1's placement (run r28).
     def followers(net_name, depth=0):
         found = []
         for instance, pin in design["nets"][net_name]["connections"]:
@@ -683,7 +685,7 @@ def check_chains(design, masters, components):
                 found.append(("flop", instance))
             elif master_name.startswith("DLL") and pin == "D":
                 found.append(("lockup", instance))
-            elif is_buffer(master_name) and pin == "A" and depth < 8:
+            elif is_buffer(master_name) and pin == "A" and depth < 32:
                 output = pin_net.get((instance, "Y"))
                 if output:
                     found += followers(output, depth + 1)

@@ -27,3 +27,5 @@ r24_record_compact,0c2f5c0,signoff,270,,51.0,0.0,1.5,0,0,14608,,lpc-compact sign
 r25_record_compact,50e1e76,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,lpc-compact sign-off with --record: SIGNOFF PASS 30 checks; record written; 117.65 mW; die area 72900 um2; 15 of 15 reports and path classes pass; 29 min at 8 jobs
 r26_release_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,release 3.0 with 1.0 to 2.1: make signoff --release on a clean checkout; GDS digests of 1.0 1.1 1.2 2.0 2.1 match; SIGNOFF PASS lpc lpc-eco lpc-metal lpc-4800 lpc-4800-lp lpc-compact with records compared; 13 + 17 + 15 + 15 + 15 reports and path classes pass; 206 min; peak 46.7 GB in use
 r27_alone_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,make signoff-3.0 (31 min 16 s) then make signoff-2.1 (40 min 50 s) on r26's built checkout at 8 jobs: SIGNOFF PASS lpc-compact and lpc-4800-lp; 15 + 15 reports and path classes pass; figures of 3.0 equal r26's
+r28_route_repair,94e5bce,route,270,100482,2.5,0.0,7.9,0,0,14852.5,70.4,release 3.1 from synthesis to GDS by 3.0's rules with its own timing ECO in three rounds; flow's own timing after the ECO; 0 clock-path slew misses; LEF equal to 3.0's; runs 1 and 2 of the ECO failed (dont_touch gate buffer; three clock-buffer inputs at 84 to 98 ps)
+r29_record_repair,94e5bce,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,lpc-repair sign-off with --record: SIGNOFF PASS 30 checks; record written; 118.16 mW; skew 76.5 ps; IR 1.01% VDD 2.02% VSS; mutants 29 of 30 (survivor 15 in compress_load) and 20 of 20; 43 min at 8 jobs

@@ -101,3 +101,20 @@ lpc-metal,setup_slack_ns,0.04864
 lpc-metal,synth_cells,68497
 lpc-metal,timed_endpoints,108526
 lpc-metal,wire_length_um,1.30032e+06
+lpc-repair,bench_read_cycles_per_pair,4
+lpc-repair,bench_second_fetch_cycles,2
+lpc-repair,bench_write_cycles_per_pair,4
+lpc-repair,bench_write_latency_cycles,7
+lpc-repair,cell_area_um2,14852.5
+lpc-repair,core_area_um2,70643.2
+lpc-repair,die_area_um2,72900
+lpc-repair,excepted_endpoints,36
+lpc-repair,exceptions,11
+lpc-repair,hold_slack_ns,0.006125
+lpc-repair,max_delays_ns,5.831
+lpc-repair,period_ns,0.833
+lpc-repair,power_mw,118.156
+lpc-repair,setup_slack_ns,0.016518
+lpc-repair,synth_cells,69290
+lpc-repair,timed_endpoints,108621
+lpc-repair,wire_length_um,1.44443e+06

@@ -7,8 +7,9 @@ later added cases S1 to S5, a reading of the implementation at commit ``3b605a3`
 reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 as built added E5 to E7, and a
 reading of the release 1.2 plan added cases M1 to M3, a reading of the release 2.0 plan, the DDR5-4800 grade,
 added cases G1 to G5, a reading of the release 2.1 plan, power recovery on the grade, added case P1, and a reading
-of the release 3.0 plan, the compact derivative, added cases C1 to C3. Each case was fixed in the plan or the specification and has a test or run. Bench runs are
-named by their plusargs (Verification).
+of the release 3.0 plan, the compact derivative, added cases C1 to C3, and a reading of release 3.0 as built added
+cases F1 to F3, which release 3.1 repairs. Each case was fixed in the plan or the specification and has a test or run.
+Bench runs are named by their plusargs (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,8 @@ named by their plusargs (Verification).
      - high
      - A div_sync pulse shortens a clk_cfg cycle below the 2.0 ns register input delay
      - The /4 divider realigns only by stretching, and out-of-phase pulses set a sticky error bit
-     - Bench ``test=div_sync`` with an assertion on the shortest clk_cfg cycle
+     - Bench ``test=div_sync`` with an assertion on the shortest clk_cfg cycle. A pulse during ``rst_dfi_n`` alone
+       escaped it until case F2
    * - R9
      - high
      - clk_mc insertion over 350 ps with trunk padding for the dividers
@@ -321,3 +323,33 @@ named by their plusargs (Verification).
        pin's coordinates from then on, and the integration notes take theirs from it
      - Floorplan check of 3.0 in CI, seen to fail on a notch 5 um off the quarter; ``rebuilt`` of ``lpc-compact`` on
        ``views/3.0`` (runs r24, r25 and r26)
+   * - F1
+     - high
+     - With ``host_rdata_ready`` low from the start and 200 reads of distinct one-command pairs, ``host_req_ready``
+       stays low after 90 reads with only 54 pairs in the return path, since the return queue kept a flat reserve of
+       12 rows for pairs between the completion read and the queue, where at most three can be. The interface gives
+       the queue 64 pairs (R2 sized its room for safety only)
+     - The queue counts each pair from its completion read or forward, its room flags count the reads and the forward
+       of their own cycle, and a forward takes the last row only when no completion read does (release 3.1)
+     - Bench ``test=latency +then=credit_stall``: 65 + ADDRESS_MATCH_DEPTH complete reads before reads wait, failing
+       on 3.0's RTL with 87; run r29
+   * - F2
+     - high
+     - Case R8 again: with ``rst_dfi_n`` alone asserted while register traffic runs, a ``div_sync`` pulse whose edge S is
+       a clk_cfg edge loads the /4 divider directly, so clk_cfg rises at S and S+2, a 1.818 ns cycle at 1.1 GHz,
+       below the register port's 2.0 ns input delay, which STA cannot see
+     - The direct load needs ``rst_cfg_n`` asserted too, taken through a clk_mc synchronizer of its own so that the
+       power-on pulse still loads it before the clk_cfg domain has seen its reset; the bench's exemption of short
+       clk_cfg cycles follows the same rule (release 3.1)
+     - Bench ``test=div_sync +then=div_sync_dfi_reset`` at each clk_cfg offset with the shortest-cycle check on,
+       failing on 3.0's RTL; four-state reset simulation; run r29
+   * - F3
+     - medium
+     - The compressed write buffer had the same cause as F1: a flat reserve of 16 rows where one pair of two accesses
+       can be in flight beyond its count, so it stopped near 48 of its 64 accesses. Staging holds every pair until
+       the scheduler accepts it, so no port shows the loss
+     - The buffer counts each pair from its load into the compressor as two accesses and keeps two rows for the one
+       load that its registered ready can still let in; it fills to 64 accesses of plain pairs, 63 of compressed ones
+       (release 3.1)
+     - Not observable at the ports, so no bench test; the derivation in the specification (Write path) and the bench's
+       data checks under scheduler stalls (``test=ready``)

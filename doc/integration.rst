@@ -111,6 +111,19 @@ held by ``lpc-4800-lp``'s frozen check against 1.0's final layout, so it replace
   with the GDS, netlist and SPEF into ``build/lpc_4800_lp/views``.
 - Test: scan_en opens every macro gate in shift, so the macros see every clk_scan edge as in 2.0.
 
+Release 3.1
+-----------
+
+Release 3.1 replaces 3.0 in the same slot of the cost-reduced die (Release 3.1). Its LEF in ``views/3.1`` equals 3.0's
+byte for byte: the same L, pins, layers and blockages, so 3.0's pin table below holds for 3.1. Its Liberty views and
+SDC are its own, since the layout was built again, and ``make repair-views`` writes them with the GDS, netlist and
+SPEF into ``build/lpc_repair/views``. For the chip it changes two things:
+
+- With ``host_rdata_ready`` low, the block takes 64 pairs into the return queue, and the flits of one more pair into
+  the read-return port, before completed reads wait in their entries (3.0: about 54).
+- A ``div_sync`` pulse during ``rst_dfi_n`` alone realigns clk_cfg only by stretching, so the configuration ring may
+  keep using the register port while the scheduler side is reset. The power-on sequence is unchanged.
+
 Release 3.0
 -----------
 

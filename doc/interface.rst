@@ -144,8 +144,10 @@ of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
 - A pulse whose edge S+2 is already a rising edge of both clocks is in phase and changes nothing.
 - The chip must pulse ``div_sync`` at least once while ``rst_dfi_n`` is asserted at power-on (see Resets). The scheduler's
   divider takes the same pulse, so the scheduler's clk_dfi edges are the block's.
-- While the clk_dfi domain is in reset, a pulse loads the /4 divider directly, so the clk_cfg cycle around it may be
-  short. This is the power-on case.
+- While ``rst_dfi_n`` and ``rst_cfg_n`` are both asserted (power-on), a pulse loads the /4 divider directly, so the
+  clk_cfg cycle around it may be short. Exactly, a pulse sampled at S loads it when the clk_dfi domain is in reset
+  and ``rst_cfg_n`` was low at edge S-2. In releases 1.0 to 3.0 the clk_dfi domain's reset alone is enough, so a pulse
+  during ``rst_dfi_n`` alone can shorten a running clk_cfg cycle to two or three clk_mc periods.
 - A pulse out of phase while the clk_dfi domain is out of reset is an interface error. It still realigns the dividers,
   and it sets ``STATUS.DIV_SYNC_ERROR``.
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` let the neighbours check the phase at the boundary. The configuration ring
@@ -376,7 +378,8 @@ The eleven counters are 32 bits and saturate. A counter that reaches 0xFFFF_FFFF
 cleared by COUNTER_CLEAR or reset by rst_cfg_n. A write to a counter's address loads all 32 bits of ``reg_wdata`` into
 it, so one counter can be restarted without COUNTER_CLEAR. The events that would have been added in the clk_cfg cycle of
 the write are lost, and the counter holds the written value. An event is counted at most three clk_cfg cycles after it
-happens at its port (a pair is counted as sent when it enters the compressed write buffer). Events during rst_cfg_n,
+happens at its port (a pair is counted as sent when it enters the compressed write buffer, and a read as forwarded when
+it leaves the request buffer). Events during rst_cfg_n,
 in the cycle of a COUNTER_CLEAR write, or from the last clk_cfg edge before a clk_mc clear to the end of rst_mc_n may be
 lost, and so may the DIV_SYNC_ERROR of a pulse in that time.
 
@@ -452,7 +455,8 @@ request port.
      - A read that misses staging waits at the head of the request buffer.
    * - Return queue full (64 pairs)
      - Completed reads and forwards wait, then entries fill, then reads hold the request buffer. Writes behind a waiting
-       read wait too.
+       read wait too. The read-return port's registers hold the flits of one more pair, so with ``host_rdata_ready``
+       low the block holds 65 pairs for the host before completed reads wait in the entries.
    * - Scheduler stalls (``sch_wr_ready`` low)
      - Staging fills and then write requests wait.
 

@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 of ``lpc`` replaces release 3.0 on the cost-reduced die. It is 3.0 with two RTL faults repaired and laid
+out again from RTL to GDS by 3.0's rules in the same 270 um L, with the same ports, pins and LEF. The function,
+registers (ID 0x4C50_0320), clocks and port budgets are 3.0's, apart from the two repairs:
+
+- The return queue now fills to its 64 pairs. In 1.0 to 3.0 a flat reserve of 12 rows for pairs between the
+  completion read and the queue stopped it at about 54, so under a mesh credit stall completed reads waited in their
+  entries ten pairs early (review case F1). The compressed write buffer kept the same kind of reserve, 16 rows, and
+  now fills to 64 accesses of plain pairs (F3).
+- A ``div_sync`` pulse while ``rst_dfi_n`` alone is asserted no longer loads the /4 divider directly. In 1.0 to 3.0 it
+  did, and a pulse whose sampling edge fell on or just after a clk_cfg edge gave a clk_cfg cycle of two or three
+  clk_mc periods while the register port ran, shorter than its 2.0 ns input delay allows (F2). The direct load now
+  needs ``rst_cfg_n`` asserted too, as at power-on.
+
+Its RTL is 3.0's with ``grade/3.1/lpc_room.patch`` and ``grade/3.1/lpc_divider_load.patch``, and its bench is 3.0's
+with ``grade/3.1/lpc_tb.patch``, which adds a test for each fault, narrows the bench's exemption of short clk_cfg
+cycles to the power-on case and corrects the bench's upper bound of FORWARDED_READS (Verification, Release 3.1 bench).
+The release 3.1 record is run r29 and the layout run r28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - Sources
+     - ``grade/3.1/design.json``
+     - 2.1's patches and 3.1's applied by ``make repair-src`` to a copy in ``build/lpc_repair/src``
+   * - Flow
+     - ``tools/grade.mk`` with 3.1's folders (``make repair-*``); ``grade/3.1/flow/eco.tcl`` ahead of 3.0's settings
+     - 3.1's timing ECO repairs clock slew in up to three rounds on routed wires (run r28)
+   * - Sign-off configuration
+     - ``signoff/lpc_repair.toml``, with the locked ``signoff/lpc_compact.limits.toml`` of 3.0
+     - A frozen table of ports and pin order against 1.0's final layout, its own record
+   * - Released views
+     - ``views/3.1/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make repair-release``. The LEF equals ``views/3.0/lpc.lef`` byte for byte
+
+``make signoff`` and ``make ci`` build and check 3.1 alone. The targets of releases 1.0 to 3.0 (``make
+signoff-releases``, ``make signoff-1.0`` to ``make signoff-3.0``, ``make ci-releases-all``) stay in the tree, outside
+both, and last ran at ``b2227b7`` (run r26 and its CI). This covers the scripts of the ECOs of 1.1 and 1.2
+(``flow/eco_counters.tcl``, ``flow/metal_eco.tcl``, ``flow/metal_route.tcl``, ``flow/metal_finish.tcl``), the GDS
+digests of 1.0 to 2.1, 3.0's floorplan trials and 3.0's own timing ECO, none of which 3.1's layout needs.
+
 Release 3.0
 -----------
 
@@ -9,6 +55,7 @@ Release 3.0 of ``lpc`` is commit ``b2227b7``. It is release 2.1 built again into
 RTL, bench, function, registers (ID 0x4C50_0320), clocks, port budgets, ports and pin order, in 19% less die area.
 There is no RTL patch and no bench patch. The release 3.0 note (``doc/compact_3.0.rst``) derives the outline's
 starting utilization, compares the two arrangements of the write buffer and gives 3.0's figures against 2.1's.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Run r22 judged the two arrangements of the write buffer at global route and chose B. Run r23 routed it and gave the
 timing ECO a clock slew step. Run r24, the first sign-off of ``lpc-compact`` with ``--record``, failed ``clocks`` on
@@ -59,6 +106,7 @@ registers (ID 0x4C50_0320), clocks, port budgets, outline, pins and pin order, w
 SRAM clock pin and every register-file port clock (Release 2.1: power recovery on the DDR5-4800 grade). Its RTL is
 2.0's with ``grade/4800_lp/lpc_macro_gates.patch``, frozen at ``642611e`` (run r19), and its bench is 2.0's, locked,
 with no patch.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Run r19 built it from RTL to GDS and gave 116.22 mW by sign-off's power check, against 156.05 mW for 2.0. Run r20,
 the first whole sign-off of ``lpc-4800-lp`` with ``--record``, passed its 30 checks and wrote the record. Run r21,
@@ -178,6 +226,7 @@ Release 2.0 of ``lpc`` is commit ``e4ea307``. It is the DDR5-4800 grade: release
 the outline, pins and pin order of 1.0 (Release 2.0: DDR5-4800 grade). The grade's RTL is 1.2's with no patch, frozen
 at ``7563204`` after the placed trial met the period at every path class (run r16). Its bench is 1.2's with one patch
 that prints the scheduler model's 40 ns round-trip bound.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Run r17, the first sign-off of ``lpc-4800`` with ``--record``, wrote its record and failed on the slew of one net
 behind test_mode, which the grade's timing ECO now repairs. Run r18, ``make signoff`` on a clean checkout of
@@ -290,6 +339,7 @@ ECO): 46 gates from the spare cells of 12 clusters and 128 nets routed on M2 to 
 moved or resized. Wafers that carry 1.1's base layers take it with eight new masks, V1, M2, V2, M3, V3, M4, V4 and
 M5 (``doc/reports/masks_1.2.txt``). ``rtl/`` and ``tb/`` are 1.0's, ``eco/`` holds 1.1's patches, and 1.2's RTL and
 bench changes are the patches in ``eco/1.2``.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Run r13, the sign-off of ``lpc-metal`` with ``--record`` on ``a6acc68``, ended SIGNOFF PASS and wrote the record of
 ``lpc-metal``. Run r15, ``make signoff`` on a clean checkout of ``8b18ea0`` under the release bars, ended in one pass
@@ -437,6 +487,7 @@ event counters saturate at 0xFFFF_FFFF and are loaded by a write to their addres
 ECO), with 1,020 spare cells for later metal-only changes, and the router's ten uncounted M1 loops on clk_mc leaf
 nets were removed in the same round. ``rtl/`` and ``tb/`` are 1.0's; the RTL and bench changes are the patches in
 ``eco/``.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Run r11, the sign-off of ``lpc-eco`` with ``--record`` on a clean checkout of ``86180e1``, wrote the record of
 ``lpc-eco``. Its only failed check was ``rebuilt``, on views that ``d2a6191`` replaced with the ones that r11 built.
@@ -552,6 +603,7 @@ views that the flow builds from the final database. Run r09, ``make signoff`` on
 record that ``37189ba`` adds. Run r10, ``make signoff`` on a clean checkout of ``37189ba`` under the release bars,
 ended SIGNOFF PASS with 30 checks passed, lock, rebuilt, goals and record among them, and every project report
 passed. Its figures equal r09's. ``signoff/pending`` is empty.
+It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
 
 Contents
 ~~~~~~~~

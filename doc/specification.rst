@@ -81,6 +81,11 @@ open read entry holds its pair. The compressor picks an encoding, packs the acce
 halves, to the compressed write buffer. The buffer sends it on the scheduler write port. A slot is freed once the
 scheduler has accepted the pair's last access and no forward from the slot is pending.
 
+The write buffer counts a pair as two accesses from its load into the compressor until it reaches the buffer's input
+register, where its encoding is known. Its room flag counts the load of its own cycle, and the compressor's registered
+ready can take one more pair before it sees the flag, so the flag is held while more than 62 rows are counted. The
+buffer fills to 64 accesses of plain pairs and to 63 of compressed ones.
+
 Read path
 ~~~~~~~~~
 
@@ -88,6 +93,11 @@ A read that finds its pair in the directory is answered from staging once the pa
 an address-match entry, whose id is also its reassembly slot, and half 0 is fetched. The returned flag says whether
 the pair was compressed. Only a plain pair gets a half-1 fetch, and half-1 commands win over new half-0 commands. A
 complete slot goes through the decompressor into the return queue, which feeds the host read-return port.
+
+The return queue counts a pair from its completion read or its forward until its last flit has left its bank. Its two
+room flags count the completion read and the forward of the cycle that sets them, and a forward that meets a
+completion read takes the last free row only when a second one is free too. The queue therefore fills to 64 pairs and
+never past them, whatever the clk_dfi phase and however the reads and forwards fall.
 
 Ordering rules
 --------------
@@ -143,10 +153,12 @@ Divider sync
 The /2 divider goes low in the cycle after a sampled ``div_sync`` pulse, so a pulse out of phase stretches one low phase
 by a clk_mc period. The /4 divider keeps a reference count that takes the pulse's phase at once. Its clock count waits
 at the end of its low phase until the reference count reaches it, so a clk_cfg cycle can grow to seven clk_mc periods
-but never shrink below four. No clk_cfg cycle is then shorter than the register port's 2.0 ns input delay needs. A
-pulse while the clk_dfi domain is in reset, as at power-on, loads the clock count directly. That gives the count a value
-from an unknown start too, which stretching alone never would. The dividers have no functional reset, because a clk_mc
-reset alone must not stop clk_dfi and clk_cfg.
+but never shrink below four. No clk_cfg cycle is then shorter than the register port's 2.0 ns input delay needs. A pulse
+while the clk_dfi domain is in reset and ``rst_cfg_n`` is asserted, as at power-on, loads the clock count directly. That
+gives the count a value from an unknown start too, which stretching alone never would. ``rst_cfg_n`` reaches this load
+through a clk_mc synchronizer of its own, because at power-on the clk_cfg domain may not run yet, and while
+``rst_cfg_n`` is high the clk_cfg domain may be taking register requests, so a pulse then only stretches. The dividers
+have no functional reset, because a clk_mc reset alone must not stop clk_dfi and clk_cfg.
 
 Units see the divider state as two clk_mc flags, ``dfi_edge`` and ``cfg_edge``, high in a clk_mc cycle that ends with a
 rising edge of clk_dfi or clk_cfg. The units hand data between the domains on these flags. Every path among clk_mc,

@@ -49,8 +49,8 @@ gives it a period. It then drives the capture check and afterwards runs free and
 change nothing while ``test_mode`` is 0. clk_dfi and clk_cfg are divided inside the block, so the bench keeps its own
 copy of the dividers, driven by the ``div_sync`` pulses that it sends, as the scheduler does. The copy follows the
 specification: the pulse sampled at edge S makes clk_dfi rise at S+2, clk_cfg realigns to the phase of S+2 by
-stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is in reset loads clk_cfg directly.
-Every check of the scheduler and register ports runs on the edges of this copy, and two monitors tie the copy to the
+stretching (cycles of 5 to 7 clk_mc periods), and a pulse while the clk_dfi domain is in reset loads clk_cfg directly
+(from release 3.1, only with ``rst_cfg_n`` asserted too). Every check of the scheduler and register ports runs on the edges of this copy, and two monitors tie the copy to the
 block:
 
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` must toggle at every edge of their clock and never between edges, and every
@@ -625,9 +625,41 @@ of ``lpc-compact`` runs the bench, coverage and mutant draw again on 3.0's copy,
 3.0's final netlist (run r25: twelve runs with 2.1's figures, 779 of 779 lines and 394 of 394 branches, 30 of 30
 and 20 of 20 mutants).
 
+Release 3.1 bench
+-----------------
+
+Release 3.1's bench is 3.0's with ``grade/3.1/lpc_tb.patch``. The sign-off command allows twelve runs, so each new
+test runs after an existing one in the same run: ``+then=NAME`` starts test NAME once the first has ended and the
+block is quiet, with every check of both on.
+
+- ``test=latency +then=credit_stall``. With ``host_rdata_ready`` low, 200 reads of distinct pairs that need one
+  command each are offered one a cycle, and the scheduler answers in 2 to 6 clk_dfi cycles. Once the request port has
+  been blocked for 256 cycles with nothing at the scheduler, the complete reads must be exactly 65 +
+  ADDRESS_MATCH_DEPTH (Interface, Ordering and collisions), the depth read from the ID register. All 200 must then
+  return with the usual checks. It runs once with zero pairs and once with encodings 1 to 6. On 3.0's RTL it fails
+  with 87 complete reads against 97.
+- ``test=div_sync +then=div_sync_dfi_reset``. With register traffic running, ``rst_dfi_n`` alone is asserted for at
+  least 8 clk_dfi cycles four times, and ``div_sync`` is pulsed with S at each of the four clk_cfg offsets, with the
+  shortest-cycle check on (no clk_cfg cycle below four clk_mc periods). The clk_cfg cycles across S come out at 6, 7,
+  4 and 5 periods. Then, with ``rst_dfi_n`` low and S on a clk_cfg edge, ``rst_cfg_n`` is asserted or released two
+  and three edges before S, and the bench checks the direct load or the stretch that edge S-2 decides. On 3.0's RTL it
+  fails with a clk_cfg cycle of 2 clk_mc periods and a lost ack.
+- The divider model loads clk_cfg directly, and exempts the short cycle around the pulse, only when the clk_dfi domain
+  is in reset and ``rst_cfg_n`` was low at edge S-2. Every other pulse is modelled as a stretch.
+- FORWARDED_READS. A read is counted as forwarded when it leaves the request buffer, which can be long after the host
+  port took it, so a load of the counter may be followed by forwards of reads taken before it. The upper bound now
+  adds every read that had not ended 12 clk_mc cycles before the load's request, and the exact check when quiet
+  needs no such read. With the old bound the registers run of seed 10 failed on 3.1's RTL, whose timing differs, and
+  seeds 8, 9, 11, 12, 18, 22 and 23 failed on 3.0's.
+- The register traffic of ``test=div_sync`` stops on a flag of the module, since a process forked with
+  ``join_none`` did not see a flag local to the task change. As a single test this never showed, because the run
+  ended anyway. The ``div_sync`` run now ends at 6,396 cycles where it ended at 6,700.
+
 Not checked
 -----------
 
+- That the compressed write buffer fills to 64 accesses. Staging holds every pair until the scheduler accepts it, so
+  no port shows how full the buffer is. Its data checks under scheduler stalls would show an overflow.
 - Scan: ``scan_en`` stays 0, and ``test_mode`` is 1 only in the capture check, without traffic. The shift simulation
   covers the chains.
 - The clock pin of an SRAM macro. A macro clocked on the falling edge passes every run.

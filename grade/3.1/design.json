@@ -82,7 +82,7 @@
       "+test=encodings +seed=2",
       "+test=collisions +seed=2",
       "+test=forwarding +seed=4",
-      "+test=ready +seed=5 +scan_ns=10",
+      "+test=ready +seed=5 +scan_ns=10 +then=write_stall",
       "+test=reset_mc +seed=6 +random_start +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_dfi +seed=7 +random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cfg +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8",

@@ -351,5 +351,6 @@ Bench runs are named by their plusargs (Verification).
      - The buffer counts each pair from its load into the compressor as two accesses and keeps two rows for the one
        load that its registered ready can still let in; it fills to 64 accesses of plain pairs, 63 of compressed ones
        (release 3.1)
-     - Not observable at the ports, so no bench test; the derivation in the specification (Write path) and the bench's
-       data checks under scheduler stalls (``test=ready``)
+     - The derivation in the specification (Write path). How full the buffer is shows at no port, but an overflow
+       would: bench ``test=ready +then=write_stall`` refills it under write stalls with pairs in the compressor and
+       compares every access (run r31)

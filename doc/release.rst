@@ -20,7 +20,12 @@ registers (ID 0x4C50_0320), clocks and port budgets are 3.0's, apart from the tw
 Its RTL is 3.0's with ``grade/3.1/lpc_room.patch`` and ``grade/3.1/lpc_divider_load.patch``, and its bench is 3.0's
 with ``grade/3.1/lpc_tb.patch``, which adds a test for each fault, narrows the bench's exemption of short clk_cfg
 cycles to the power-on case and corrects the bench's upper bound of FORWARDED_READS (Verification, Release 3.1 bench).
-The release 3.1 record is run r29 and the layout run r28.
+Run r28 laid it out, and run r29 signed off ``lpc-repair`` with ``--record`` at ``94e5bce`` (SIGNOFF PASS, 30
+checks). Run r30, ``make signoff`` on a clean checkout of ``54abf37`` under the release bars, ended in one pass (65
+minutes) with SIGNOFF PASS (31 checks, figures equal to r29's record) and 15 of 15 project reports. Run r31 added
+``test=write_stall`` to the bench at ``4dfdc4c``, which passed the sign-off command's bench, coverage, mutant and
+gate-level checks. Release 3.1 is ``4dfdc4c``. Mutant 15 of the draw, in the write buffer's load count, survives
+every run (README, Open).
 
 .. list-table::
    :header-rows: 1

@@ -644,6 +644,13 @@ block is quiet, with every check of both on.
   4 and 5 periods. Then, with ``rst_dfi_n`` low and S on a clk_cfg edge, ``rst_cfg_n`` is asserted or released two
   and three edges before S, and the bench checks the direct load or the stretch that edge S-2 decides. On 3.0's RTL it
   fails with a clk_cfg cycle of 2 clk_mc periods and a lost ack.
+- ``test=ready +then=write_stall``. In 24 rounds, ``sch_wr_ready`` is held low while plain writes to fresh pairs
+  arrive in bursts at the full flit rate, with idle gaps in which the compressor is ready and has nothing to load.
+  Staging takes 64 pairs and the write buffer 32 of them, so the buffer's room count alone stops the loads. A few
+  accesses are then let through at a time while more pairs arrive, which refills the buffer with pairs in the
+  compressor, and every access and a read-back of every pair are compared. It was written for mutant 15 of run r29's
+  draw (``compress_load`` counting idle ready cycles), and does not catch it: a trace of the mutant showed the buffer
+  held at 62 rows at most, so the miscount only stops it early, which no port shows.
 - The divider model loads clk_cfg directly, and exempts the short cycle around the pulse, only when the clk_dfi domain
   is in reset and ``rst_cfg_n`` was low at edge S-2. Every other pulse is modelled as a stretch.
 - FORWARDED_READS. A read is counted as forwarded when it leaves the request buffer, which can be long after the host
@@ -659,7 +666,7 @@ Not checked
 -----------
 
 - That the compressed write buffer fills to 64 accesses. Staging holds every pair until the scheduler accepts it, so
-  no port shows how full the buffer is. Its data checks under scheduler stalls would show an overflow.
+  no port shows how full the buffer is. ``test=write_stall`` would show an overflow.
 - Scan: ``scan_en`` stays 0, and ``test_mode`` is 1 only in the capture check, without traffic. The shift simulation
   covers the chains.
 - The clock pin of an SRAM macro. A macro clocked on the falling edge passes every run.

@@ -29,3 +29,5 @@ r26_release_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,rele
 r27_alone_compact,b2227b7,signoff,270,96464,51.2,0.0,1.5,0,0,14607.7,70.0,make signoff-3.0 (31 min 16 s) then make signoff-2.1 (40 min 50 s) on r26's built checkout at 8 jobs: SIGNOFF PASS lpc-compact and lpc-4800-lp; 15 + 15 reports and path classes pass; figures of 3.0 equal r26's
 r28_route_repair,94e5bce,route,270,100482,2.5,0.0,7.9,0,0,14852.5,70.4,release 3.1 from synthesis to GDS by 3.0's rules with its own timing ECO in three rounds; flow's own timing after the ECO; 0 clock-path slew misses; LEF equal to 3.0's; runs 1 and 2 of the ECO failed (dont_touch gate buffer; three clock-buffer inputs at 84 to 98 ps)
 r29_record_repair,94e5bce,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,lpc-repair sign-off with --record: SIGNOFF PASS 30 checks; record written; 118.16 mW; skew 76.5 ps; IR 1.01% VDD 2.02% VSS; mutants 29 of 30 (survivor 15 in compress_load) and 20 of 20; 43 min at 8 jobs
+r30_release_repair,54abf37,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,release 3.1: make signoff --release on a clean checkout; SIGNOFF PASS lpc-repair 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 65 min at 8 jobs
+r31_bench_repair,4dfdc4c,signoff-part,270,,,,,,,,,lpc-repair --only lock design bench coverage mutants gatesim with test write_stall added after ready: all pass; mutants 29 of 30 (survivor 15 in compress_load not caught: the traced mutant held the write buffer at 62 rows at most) and 20 of 20; 16 min at 4 jobs; CI on a clean checkout 10 min 8 s

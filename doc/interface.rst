@@ -379,9 +379,9 @@ cleared by COUNTER_CLEAR or reset by rst_cfg_n. A write to a counter's address l
 it, so one counter can be restarted without COUNTER_CLEAR. The events that would have been added in the clk_cfg cycle of
 the write are lost, and the counter holds the written value. An event is counted at most three clk_cfg cycles after it
 happens at its port (a pair is counted as sent when it enters the compressed write buffer, and a read as forwarded when
-it leaves the request buffer). Events during rst_cfg_n,
-in the cycle of a COUNTER_CLEAR write, or from the last clk_cfg edge before a clk_mc clear to the end of rst_mc_n may be
-lost, and so may the DIV_SYNC_ERROR of a pulse in that time.
+it leaves the request buffer). Events during rst_cfg_n, in the cycle of a COUNTER_CLEAR write, or from the clk_mc edge
+before the last clk_cfg edge ahead of a clk_mc clear to the end of rst_mc_n may be lost, and so may the DIV_SYNC_ERROR
+of a pulse sampled in that time.
 
 STATUS.COUNTER_SATURATED is set at the clk_cfg edge after any clk_cfg cycle in which one of the eleven counters holds
 0xFFFF_FFFF and that counter is not written, cleared by COUNTER_CLEAR or reset in the same cycle. It then stays 1 until

@@ -373,6 +373,29 @@ $(REPAIR_TARGETS): repair-%:
 signoff-3.1: route repair-views
 	$(call run_steps,repair-signoff-run repair-reports repair-path-classes)
 
+# RELEASE 3.2: 3.1 WITH THE DIVIDER'S DIRECT LOAD HELD TO THE CLK_CFG RESET
+# 3.2 is release 3.1 with the direct load of the /4 divider taken only while the clk_cfg domain is held in reset,
+# by the patches in grade/3.2 on top of 3.1's, in a copy of its own. It is laid out again by 3.1's rules and
+# settings, its timing ECO included. Each rel32- target is the grade- target of the same name in that make.
+REL32_ROOT ?= build/lpc_rel32
+REL32_PATCHES := $(REPAIR_PATCHES) $(sort $(wildcard grade/3.2/*.patch))
+REL32_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(REL32_ROOT) GRADE_PATCHES="$(REL32_PATCHES)" \
+  GRADE_DESIGN=grade/3.2/design.json \
+  GRADE_SETTINGS="grade/3.1/flow grade/compact/flow grade/4800_lp/flow grade/4800/flow" \
+  GRADE_CONFIG=signoff/lpc_rel32.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-rel32 GRADE_RELEASE_DIR=views/3.2 \
+  GRADE_PICTURE=doc/layout_3.2.png FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) \
+  FLOORPLAN_NOTCH=quarter
+REL32_TARGETS = rel32-src rel32-rtl-check rel32-bench rel32-synth rel32-place rel32-layout rel32-views \
+  rel32-release rel32-picture rel32-signoff-run rel32-reports rel32-path-classes
+
+.PHONY: $(REL32_TARGETS) signoff-3.2
+$(REL32_TARGETS): rel32-%:
+	$(REL32_MAKE) grade-$*
+
+# make signoff-3.2 builds and signs off 3.2 alone, with 1.0's layout for its frozen check.
+signoff-3.2: route rel32-views
+	$(call run_steps,rel32-signoff-run rel32-reports rel32-path-classes)
+
 # FLOORPLAN TRIALS OF 3.0
 # make compact-trial-A and compact-trial-B build 3.0 through the clock tree with the write buffer placed by
 # arrangement A or B, each in a folder of its own, and judge it at global route: overflow, the wires across the

@@ -144,10 +144,11 @@ of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
 - A pulse whose edge S+2 is already a rising edge of both clocks is in phase and changes nothing.
 - The chip must pulse ``div_sync`` at least once while ``rst_dfi_n`` is asserted at power-on (see Resets). The scheduler's
   divider takes the same pulse, so the scheduler's clk_dfi edges are the block's.
-- While ``rst_dfi_n`` and ``rst_cfg_n`` are both asserted (power-on), a pulse loads the /4 divider directly, so the
-  clk_cfg cycle around it may be short. Exactly, a pulse sampled at S loads it when the clk_dfi domain is in reset
-  and ``rst_cfg_n`` was low at edge S-2. In releases 1.0 to 3.0 the clk_dfi domain's reset alone is enough, so a pulse
-  during ``rst_dfi_n`` alone can shorten a running clk_cfg cycle to two or three clk_mc periods.
+- While the clk_dfi domain is in reset and the clk_cfg domain is held in reset (power-on), a pulse loads the /4
+  divider directly, so the clk_cfg cycle around it may be short. Exactly, a pulse sampled at S loads it when the
+  clk_dfi domain is in reset and ``rst_cfg_n`` was low at every clk_mc edge from S-34 to S-2. Since a clk_cfg cycle
+  lasts at most seven clk_mc periods, E5 of ``rst_cfg_n`` (see Resets) then lies at or before S, and E4' of its
+  release after S+2, where the short cycle ends. Every clk_cfg cycle from E5' to E5 is four clk_mc periods or longer.
 - A pulse out of phase while the clk_dfi domain is out of reset is an interface error. It still realigns the dividers,
   and it sets ``STATUS.DIV_SYNC_ERROR``.
 - ``sch_dfi_phase`` and ``reg_cfg_phase`` let the neighbours check the phase at the boundary. The configuration ring
@@ -477,7 +478,7 @@ domain clock at which the first stage samples the port low.
 - Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
   cycles. A shorter pulse is not allowed.
 - Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
-  least once, 12 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
+  least once, 35 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
   and ``rst_cfg_n`` are released. The order of the releases is free.
 - In test mode the resets go straight from their ports to the registers.
 

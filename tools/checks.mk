@@ -88,7 +88,9 @@ xcheck: $(XCHECK_FILES)
 	  grep -h "^XCHECK\|rror" $(XCHECK_DIR)/$@.log | head -n 20; \
 	  grep -q "^XCHECK PASS" $(XCHECK_DIR)/$@.log && exit $$status; exit 1
 
-# Expected to fail: without the divider-sync pulse the divided clocks stay unknown.
+# Meant to fail: without the divider-sync pulse the divided clocks stay unknown. On the RTL it passes, because Poppy
+# takes a change of clk_dfi or clk_cfg from 0 to x as a rising edge, and registers with a known D then take it. The
+# netlist check fails without the pulse (make xcheck-netlist XCHECK_ARGS=+skip_div_sync).
 xcheck-no-div-sync: $(XCHECK_FILES)
 	mkdir -p $(XCHECK_DIR)
 	$(FOUR_STATE_SIMULATOR) $(XCHECK_FILES) --top lpc_xcheck_tb --seed 1 +skip_div_sync > $(XCHECK_DIR)/$@.log 2>&1; \

@@ -140,14 +140,14 @@ of clk_mc. Their phase is set by ``div_sync`` alone, and no reset changes it.
   clk_cfg onto the edges S+2+4k, so its first rising edge on the new phase is S+2 or, after a stretched cycle, S+6.
 - The dividers realign only by stretching a low phase. A clk_dfi cycle is never shorter than two clk_mc periods, and a
   clk_cfg cycle never shorter than four. A realigning clk_dfi cycle lasts three clk_mc periods, and a realigning clk_cfg
-  cycle five to seven.
+  cycle five to seven, or eight when a second pulse falls in it.
 - A pulse whose edge S+2 is already a rising edge of both clocks is in phase and changes nothing.
 - The chip must pulse ``div_sync`` at least once while ``rst_dfi_n`` is asserted at power-on (see Resets). The scheduler's
   divider takes the same pulse, so the scheduler's clk_dfi edges are the block's.
 - While the clk_dfi domain is in reset and the clk_cfg domain is held in reset (power-on), a pulse loads the /4
   divider directly, so the clk_cfg cycle around it may be short. Exactly, a pulse sampled at S loads it when the
-  clk_dfi domain is in reset and ``rst_cfg_n`` was low at every clk_mc edge from S-34 to S-2. Since a clk_cfg cycle
-  lasts at most seven clk_mc periods, E5 of ``rst_cfg_n`` (see Resets) then lies at or before S, and E4' of its
+  clk_dfi domain is in reset and ``rst_cfg_n`` was low at every clk_mc edge from S-39 to S-2. Since a clk_cfg cycle
+  lasts at most eight clk_mc periods, E5 of ``rst_cfg_n`` (see Resets) then lies at or before S, and E4' of its
   release after S+2, where the short cycle ends. Every clk_cfg cycle from E5' to E5 is four clk_mc periods or longer.
 - A pulse out of phase while the clk_dfi domain is out of reset is an interface error. It still realigns the dividers,
   and it sets ``STATUS.DIV_SYNC_ERROR``.
@@ -478,7 +478,7 @@ domain clock at which the first stage samples the port low.
 - Minimum lengths: ``rst_mc_n`` low for 8 clk_mc cycles, ``rst_dfi_n`` for 8 clk_dfi cycles, ``rst_cfg_n`` for 8 clk_cfg
   cycles. A shorter pulse is not allowed.
 - Power-on: all three low together for at least 64 clk_mc cycles, from any register state, with ``div_sync`` pulsed at
-  least once, 35 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
+  least once, 40 or more clk_mc cycles after the resets are asserted and at least 24 clk_mc cycles before ``rst_dfi_n``
   and ``rst_cfg_n`` are released. The order of the releases is free.
 - In test mode the resets go straight from their ports to the registers.
 

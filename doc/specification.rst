@@ -152,18 +152,18 @@ Divider sync
 
 The /2 divider goes low in the cycle after a sampled ``div_sync`` pulse, so a pulse out of phase stretches one low phase
 by a clk_mc period. The /4 divider keeps a reference count that takes the pulse's phase at once. Its clock count waits
-at the end of its low phase until the reference count reaches it, so a clk_cfg cycle can grow to seven clk_mc periods
-but never shrink below four. No clk_cfg cycle is then shorter than the register port's 2.0 ns input delay needs. A pulse
-while the clk_dfi domain is in reset and the clk_cfg domain is held in reset, as at power-on, loads the clock count
-directly. That gives the count a value from an unknown start too, which stretching alone never would. The load times
-``rst_cfg_n`` at clk_mc, through a synchronizer of its own and a 32-bit shift register that fills with ones while the
-port is low. The clk_cfg domain's own reset registers would serve in hardware, but they stay unknown in four-state
-simulation until clk_cfg has a value, which only the load gives it. From the first clk_mc edge that samples the port
-low, E1 of the clk_cfg domain comes within seven clk_mc edges and E5 within 35, since a clk_cfg cycle lasts at most
-seven clk_mc periods. So the load waits until ``rst_cfg_n`` has been low at 33 edges in a row, S-34 to S-2, and the
-short cycle then starts at or after E5 and ends at S+2, well before E4' of a release. At other times the clk_cfg domain
-may be taking register requests, so a pulse then only stretches. The dividers have no functional reset, because a clk_mc
-reset alone must not stop clk_dfi and clk_cfg.
+at the end of its low phase until the reference count reaches it, so a clk_cfg cycle can grow to seven clk_mc periods,
+or eight with a second pulse in it, but never shrink below four. No clk_cfg cycle is then shorter than the register
+port's 2.0 ns input delay needs. A pulse while the clk_dfi domain is in reset and the clk_cfg domain is held in reset,
+as at power-on, loads the clock count directly. That gives the count a value from an unknown start too, which stretching
+alone never would. The load times ``rst_cfg_n`` at clk_mc, through a synchronizer of its own and a 37-bit shift register
+that fills with ones while the port is low. The clk_cfg domain's own reset registers would serve in hardware, but they
+stay unknown in four-state simulation until clk_cfg has a value, which only the load gives it. From the first clk_mc
+edge that samples the port low, E1 of the clk_cfg domain comes within eight clk_mc edges and E5 within 40, since a
+clk_cfg cycle lasts at most eight clk_mc periods. So the load waits until ``rst_cfg_n`` has been low at 38 edges in a
+row, S-39 to S-2, and the short cycle then starts at or after E5 and ends at S+2, well before E4' of a release. At other
+times the clk_cfg domain may be taking register requests, so a pulse then only stretches. The dividers have no
+functional reset, because a clk_mc reset alone must not stop clk_dfi and clk_cfg.
 
 Units see the divider state as two clk_mc flags, ``dfi_edge`` and ``cfg_edge``, high in a clk_mc cycle that ends with a
 rising edge of clk_dfi or clk_cfg. The units hand data between the domains on these flags. Every path among clk_mc,

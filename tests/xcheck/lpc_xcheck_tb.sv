@@ -5,6 +5,7 @@ module lpc_xcheck_tb;
   localparam real PERIOD_NS = 0.909;
   localparam int RESET_CYCLES = 80;
   localparam int DIV_SYNC_CYCLE = 20;
+  localparam int SECOND_PULSE_CYCLE = 44;
   localparam int CHECK_CYCLES = 256;
 
   // CLOCK AND RESETS
@@ -119,20 +120,20 @@ module lpc_xcheck_tb;
     skip_div_sync = $test$plusargs("skip_div_sync");
     repeat (DIV_SYNC_CYCLE) @(posedge clk_mc);
     // The first pulse gives the /2 divider a value, and with it clk_dfi and its reset. Only the second finds
-    // clk_dfi in reset and loads the /4 divider. Hardware starts with some value in every divider register, so
-    // one pulse is enough there.
+    // clk_dfi in reset and loads the /4 divider, and it comes 40 or more cycles after the resets are asserted, as the
+    // power-on rule asks. Hardware starts with some value in every divider register, so one pulse is enough there.
     if (!skip_div_sync) begin
       div_sync <= 1'b1;
       @(posedge clk_mc);
       div_sync <= 1'b0;
     end
-    repeat (16) @(posedge clk_mc);
+    repeat (SECOND_PULSE_CYCLE - DIV_SYNC_CYCLE - 2) @(posedge clk_mc);
     if (!skip_div_sync) begin
       div_sync <= 1'b1;
       @(posedge clk_mc);
       div_sync <= 1'b0;
     end
-    repeat (RESET_CYCLES - DIV_SYNC_CYCLE - 18) @(posedge clk_mc);
+    repeat (RESET_CYCLES - SECOND_PULSE_CYCLE) @(posedge clk_mc);
     rst_mc_n <= 1'b1;
     rst_dfi_n <= 1'b1;
     rst_cfg_n <= 1'b1;

@@ -306,9 +306,11 @@ Register port
 -------------
 
 A request is held (``reg_req`` high, fields stable) until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high for
-exactly one clk_cfg cycle for each request, and ``reg_rdata`` is valid in that cycle (0 for a write). Outside
-rst_cfg_n, ``reg_ack`` rises at the second clk_cfg edge after the edge that raises ``reg_req``. The requester
-drops ``reg_req`` in the cycle after the ack. The block takes a new request only after it has seen ``reg_req`` low.
+exactly one clk_cfg cycle for each request, and ``reg_rdata`` is valid in that cycle (0 for a write). The block takes
+a request at the first clk_cfg edge after the edge that raises ``reg_req``, and ``reg_ack`` rises at the next one. This
+holds for every request taken from E5' of ``rst_cfg_n`` up to E2 of its next assertion (see Resets). A later request
+gets no ack, since ``reg_ack`` is low from E4 on and the domain is cleared at E5. The requester drops ``reg_req`` in the
+cycle after the ack. The block takes a new request only after it has seen ``reg_req`` low.
 Addresses are byte addresses of 32-bit registers. A write to a read-only or unmapped address is acknowledged and
 ignored, and an unmapped address reads 0. Every address not in the table, unaligned ones included, is unmapped.
 

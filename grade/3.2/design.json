@@ -87,7 +87,7 @@
       "+test=reset_dfi +seed=7 +random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cfg +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_all +seed=9 +random_start +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=div_sync +seed=1 +then=div_sync_dfi_reset",
+      "+test=div_sync +seed=1 +then=div_sync_dfi_reset,div_sync_cfg_reset",
       "+test=registers +seed=10"
     ]
   },

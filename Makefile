@@ -72,12 +72,13 @@ run_steps = $(call run_steps_with,$(MAKE) --no-print-directory,$(1))
 SIGNOFF_STEPS = signoff-run $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt $(CLOCK_SLEW_REPORTS) \
   $(REPORT_DIR)/path_groups.txt slvt-share xcheck scan-shift floorplan-final views-readback ir
 
-# make signoff signs off release 3.1, the block that replaces 3.0: 1.0's layout, whose ports and pin order 3.1's
-# frozen check compares, then 3.1 from RTL to GDS, its sign-off run and the project's reports on its database.
-signoff: route repair-views repair-synth
-	$(call run_steps,repair-signoff-run repair-reports repair-path-classes)
+# make signoff signs off release 3.2, the block that replaces 3.1: 1.0's layout, whose ports and pin order 3.2's
+# frozen check compares, then 3.2 from RTL to GDS, its sign-off run and the project's reports on its database.
+signoff: route rel32-views rel32-synth
+	$(call run_steps,rel32-signoff-run rel32-reports rel32-path-classes)
 
-# Releases 1.0 to 3.0 stay as they were signed off, and their targets are outside make signoff and make ci. make
+# Release 3.1 stays as it was signed off, and make signoff-3.1 and make ci-3.1 are the make signoff and make ci of
+# 4dfdc4c (runs r30 and r31). Releases 1.0 to 3.0 too, and their targets are outside make signoff and make ci. make
 # signoff-releases is the make signoff of b2227b7 (run r26): the rebuilt GDS of 1.0, 1.1, 1.2, 2.0 and 2.1 against
 # their committed digests, the sign-off runs of 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, then the project's reports on the
 # databases of 1.1, 1.2, 2.0, 2.1 and 3.0. make signoff-1.0 repeats release 1.0's run r10. A sign-off run of this
@@ -409,7 +410,7 @@ compact-trial-%:
 # CONTINUOUS INTEGRATION
 # The checks after placement read what the placement left and never start it again, so a failed placement is
 # counted once in each of them.
-# make ci checks release 3.1 in two streams side by side, each shown when it ends: sign-off's lock, design, bench,
+# make ci checks release 3.2 in two streams side by side, each shown when it ends: sign-off's lock, design, bench,
 # coverage and mutants, and the flow through global placement with the checks that follow it and the floorplan
 # check seen to fail on two bad inputs.
 CI_STEPS = ci-signoff ci-eco ci-metal ci-flow ci-place-log ci-equiv ci-early ci-floorplan
@@ -417,9 +418,20 @@ GRADE_CI_STEPS = ci-grade-signoff ci-grade-flow ci-grade-place-log ci-grade-equi
 COMPACT_CI_STEPS = $(filter-out ci-grade-signoff,$(GRADE_CI_STEPS)) ci-grade-notch-demo ci-grade-utilization-demo
 
 .PHONY: ci-releases ci-grade ci-lp ci-compact ci-same-sources ci-notch-demo ci-utilization-demo ci-grade-signoff \
-  $(COMPACT_CI_STEPS) ci-repair-signoff ci-repair-flow ci-releases-all
+  $(COMPACT_CI_STEPS) ci-repair-signoff ci-repair-flow ci-releases-all ci-3.1 ci-rel32-signoff ci-rel32-flow
 # The patched copy is made once, before the streams, which then take it as it is.
 ci:
+	$(REL32_MAKE) grade-src
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-rel32-signoff ci-rel32-flow
+
+ci-rel32-signoff:
+	$(call run_steps_with,$(REL32_MAKE) -o grade-src,ci-grade-signoff)
+
+ci-rel32-flow:
+	$(call run_steps_with,$(REL32_MAKE) -o grade-src,$(COMPACT_CI_STEPS))
+
+# The CI of 4dfdc4c, for release 3.1.
+ci-3.1:
 	$(REPAIR_MAKE) grade-src
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-repair-signoff ci-repair-flow
 

@@ -111,6 +111,20 @@ held by ``lpc-4800-lp``'s frozen check against 1.0's final layout, so it replace
   with the GDS, netlist and SPEF into ``build/lpc_4800_lp/views``.
 - Test: scan_en opens every macro gate in shift, so the macros see every clk_scan edge as in 2.0.
 
+Release 3.2
+-----------
+
+Release 3.2 replaces 3.1 in the same slot of the cost-reduced die (Release 3.2). Its LEF in ``views/3.2`` equals 3.0's
+and 3.1's byte for byte, so 3.0's pin table below holds for 3.2. Its Liberty views and SDC are its own, since the
+layout was built again, and ``make rel32-views`` writes them with the GDS, netlist and SPEF into
+``build/lpc_rel32/views``. For the chip it changes two things:
+
+- The power-on ``div_sync`` pulse must come 40 or more clk_mc cycles after the resets are asserted (3.1: 12), and
+  still at least 24 cycles before ``rst_dfi_n`` and ``rst_cfg_n`` are released, so a power-on of the minimum 64 cycles
+  has its pulse at cycle 40.
+- A pulse in the first clk_cfg cycles of ``rst_cfg_n`` realigns clk_cfg only by stretching, so the configuration ring
+  may keep using the register port until ``reg_ack`` stays low at E4, also while ``rst_dfi_n`` is asserted.
+
 Release 3.1
 -----------
 

@@ -8,7 +8,8 @@ reading of the release 1.1 plan added cases E1 to E4, a reading of release 1.1 a
 reading of the release 1.2 plan added cases M1 to M3, a reading of the release 2.0 plan, the DDR5-4800 grade,
 added cases G1 to G5, a reading of the release 2.1 plan, power recovery on the grade, added case P1, and a reading
 of the release 3.0 plan, the compact derivative, added cases C1 to C3, and a reading of release 3.0 as built added
-cases F1 to F3, which release 3.1 repairs. Each case was fixed in the plan or the specification and has a test or run.
+cases F1 to F3, which release 3.1 repairs, and a reading of release 3.1 as built added case F4, which release 3.2
+repairs. Each case was fixed in the plan or the specification and has a test or run.
 Bench runs are named by their plusargs (Verification).
 
 .. list-table::
@@ -61,7 +62,7 @@ Bench runs are named by their plusargs (Verification).
      - A div_sync pulse shortens a clk_cfg cycle below the 2.0 ns register input delay
      - The /4 divider realigns only by stretching, and out-of-phase pulses set a sticky error bit
      - Bench ``test=div_sync`` with an assertion on the shortest clk_cfg cycle. A pulse during ``rst_dfi_n`` alone
-       escaped it until case F2
+       escaped it until case F2, and one in the first edges of ``rst_cfg_n`` until case F4
    * - R9
      - high
      - clk_mc insertion over 350 ps with trunk padding for the dividers
@@ -354,3 +355,16 @@ Bench runs are named by their plusargs (Verification).
      - The derivation in the specification (Write path). How full the buffer is shows at no port, but an overflow
        would: bench ``test=ready +then=write_stall`` refills it under write stalls with pairs in the compressor and
        compares every access (run r31)
+   * - F4
+     - high
+     - Case F2 again at the start of ``rst_cfg_n``: with ``rst_dfi_n`` asserted, a pulse sampled at E1 of ``rst_cfg_n``,
+       a clk_cfg edge, loads the /4 divider directly, since 3.1's clk_mc synchronizer sees ``rst_cfg_n`` low after
+       three clk_mc edges while the clk_cfg domain runs until E5. clk_cfg rises two clk_mc periods later, and the
+       register port takes a read there after 1.67 ns of its 2.0 ns input delay
+     - The direct load waits until ``rst_cfg_n`` has been low at 38 clk_mc edges in a row, S-39 to S-2, which covers
+       E1 to E5 of the clk_cfg domain with cycles of up to eight clk_mc periods. It is timed at clk_mc because the
+       clk_cfg domain's reset registers are unknown in four-state simulation until the load. The power-on pulse comes
+       40 or more cycles after the resets are asserted (release 3.2)
+     - Bench ``test=div_sync +then=div_sync_dfi_reset,div_sync_cfg_reset``: ``rst_cfg_n`` at each clk_mc offset, S on
+       or just after E1 to E7, shortest-cycle check on until the clear, acks on time; 25 of 53 cases fail on 3.1's
+       RTL. The boundary of 39 and 40 edges; four-state reset check on the RTL and the netlist; run r33

@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 3.2
+-----------
+
+Release 3.2 of ``lpc`` replaces release 3.1 on the cost-reduced die. It is 3.1 with one RTL fault repaired and laid
+out again from RTL to GDS by 3.1's rules, settings and timing ECO in the same 270 um L, with the same ports, pins and
+LEF. The function, registers (ID 0x4C50_0320), clocks and port budgets are 3.1's, apart from the repair:
+
+- A ``div_sync`` pulse in the first clk_cfg edges of ``rst_cfg_n`` no longer loads the /4 divider directly. In 3.1 the
+  load took ``rst_cfg_n`` through a clk_mc synchronizer, which sees it low three clk_mc edges after it falls, while the
+  clk_cfg domain is cleared only at E5 and its register port serves requests up to E4. With ``rst_dfi_n`` asserted, a
+  pulse in that time shortened a running clk_cfg cycle to two or three clk_mc periods (review case F4). The load now
+  waits until ``rst_cfg_n`` has been low at 38 clk_mc edges in a row, by which time E5 has passed even with clk_cfg
+  cycles stretched to eight periods. The power-on pulse must therefore come 40 or more clk_mc cycles after the resets
+  are asserted, where 3.1 needed 12.
+
+Its RTL is 3.1's with ``grade/3.2/lpc_divider_held.patch``, and its bench is 3.1's with ``grade/3.2/lpc_tb.patch``,
+which adds ``test=div_sync_cfg_reset``, checks the load's boundary and every register ack's timing, and moves the
+bench's power-on pulse to edge 40 (Verification, Release 3.2 bench). The new test fails on 3.1's RTL in 25 of its 53
+cases. Run r32 laid 3.2 out, and run r33 signed off ``lpc-rel32`` with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Note
+   * - Sources
+     - ``grade/3.2/design.json``
+     - 3.1's patches and 3.2's applied by ``make rel32-src`` to a copy in ``build/lpc_rel32/src``
+   * - Flow
+     - ``tools/grade.mk`` with 3.2's folders (``make rel32-*``); 3.1's settings and timing ECO
+       (``grade/3.1/flow/eco.tcl``) ahead of 3.0's
+     - The ECO's first round sized four clock buffers and split one, and its next two changed no clock net (run r32)
+   * - Sign-off configuration
+     - ``signoff/lpc_rel32.toml``, with the locked ``signoff/lpc_compact.limits.toml`` of 3.0
+     - A frozen table of ports and pin order against 1.0's final layout, its own record
+   * - Released views
+     - ``views/3.2/lpc.lef``, ``lpc_ss.lib``, ``lpc_ff.lib``, ``lpc.sdc``, ``lpc_shift.sdc``
+     - Written by ``make rel32-release``. The LEF equals ``views/3.1/lpc.lef`` and ``views/3.0/lpc.lef`` byte for byte
+
+``make signoff`` and ``make ci`` build and check 3.2 alone. Release 3.1's targets (``make signoff-3.1``, ``make
+ci-3.1`` and the ``repair-`` targets) stay in the tree, outside both. They last ran as ``make signoff`` at ``54abf37``
+(run r30) and as ``make ci`` at ``4dfdc4c``. 3.2's layout still uses 3.1's timing ECO. The scripts of 1.0 to 3.0
+that 3.1's layout did not need stay outside both as well, as the 3.1 section below says.
+
 Release 3.1
 -----------
 
@@ -25,7 +70,10 @@ checks). Run r30, ``make signoff`` on a clean checkout of ``54abf37`` under the 
 minutes) with SIGNOFF PASS (31 checks, figures equal to r29's record) and 15 of 15 project reports. Run r31 added
 ``test=write_stall`` to the bench at ``4dfdc4c``, which passed the sign-off command's bench, coverage, mutant and
 gate-level checks. Release 3.1 is ``4dfdc4c``. Mutant 15 of the draw, in the write buffer's load count, survives
-every run (README, Open).
+every run (README, Open). It carries the fault that release 3.2 repairs (review case F4): with ``rst_dfi_n``
+asserted, a ``div_sync`` pulse from the third clk_mc edge of ``rst_cfg_n`` to E5 loads the /4 divider directly while
+the clk_cfg domain still runs, so a clk_cfg cycle can be two or three clk_mc periods while the register port serves,
+and the power-on rule of 3.1 asks for its pulse 12 or more clk_mc cycles after the resets are asserted.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +108,7 @@ Release 3.0 of ``lpc`` is commit ``b2227b7``. It is release 2.1 built again into
 RTL, bench, function, registers (ID 0x4C50_0320), clocks, port budgets, ports and pin order, in 19% less die area.
 There is no RTL patch and no bench patch. The release 3.0 note (``doc/compact_3.0.rst``) derives the outline's
 starting utilization, compares the two arrangements of the write buffer and gives 3.0's figures against 2.1's.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Run r22 judged the two arrangements of the write buffer at global route and chose B. Run r23 routed it and gave the
 timing ECO a clock slew step. Run r24, the first sign-off of ``lpc-compact`` with ``--record``, failed ``clocks`` on
@@ -111,7 +159,7 @@ registers (ID 0x4C50_0320), clocks, port budgets, outline, pins and pin order, w
 SRAM clock pin and every register-file port clock (Release 2.1: power recovery on the DDR5-4800 grade). Its RTL is
 2.0's with ``grade/4800_lp/lpc_macro_gates.patch``, frozen at ``642611e`` (run r19), and its bench is 2.0's, locked,
 with no patch.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Run r19 built it from RTL to GDS and gave 116.22 mW by sign-off's power check, against 156.05 mW for 2.0. Run r20,
 the first whole sign-off of ``lpc-4800-lp`` with ``--record``, passed its 30 checks and wrote the record. Run r21,
@@ -231,7 +279,7 @@ Release 2.0 of ``lpc`` is commit ``e4ea307``. It is the DDR5-4800 grade: release
 the outline, pins and pin order of 1.0 (Release 2.0: DDR5-4800 grade). The grade's RTL is 1.2's with no patch, frozen
 at ``7563204`` after the placed trial met the period at every path class (run r16). Its bench is 1.2's with one patch
 that prints the scheduler model's 40 ns round-trip bound.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Run r17, the first sign-off of ``lpc-4800`` with ``--record``, wrote its record and failed on the slew of one net
 behind test_mode, which the grade's timing ECO now repairs. Run r18, ``make signoff`` on a clean checkout of
@@ -344,7 +392,7 @@ ECO): 46 gates from the spare cells of 12 clusters and 128 nets routed on M2 to 
 moved or resized. Wafers that carry 1.1's base layers take it with eight new masks, V1, M2, V2, M3, V3, M4, V4 and
 M5 (``doc/reports/masks_1.2.txt``). ``rtl/`` and ``tb/`` are 1.0's, ``eco/`` holds 1.1's patches, and 1.2's RTL and
 bench changes are the patches in ``eco/1.2``.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Run r13, the sign-off of ``lpc-metal`` with ``--record`` on ``a6acc68``, ended SIGNOFF PASS and wrote the record of
 ``lpc-metal``. Run r15, ``make signoff`` on a clean checkout of ``8b18ea0`` under the release bars, ended in one pass
@@ -492,7 +540,7 @@ event counters saturate at 0xFFFF_FFFF and are loaded by a write to their addres
 ECO), with 1,020 spare cells for later metal-only changes, and the router's ten uncounted M1 loops on clk_mc leaf
 nets were removed in the same round. ``rtl/`` and ``tb/`` are 1.0's; the RTL and bench changes are the patches in
 ``eco/``.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Run r11, the sign-off of ``lpc-eco`` with ``--record`` on a clean checkout of ``86180e1``, wrote the record of
 ``lpc-eco``. Its only failed check was ``rebuilt``, on views that ``d2a6191`` replaced with the ones that r11 built.
@@ -608,7 +656,7 @@ views that the flow builds from the final database. Run r09, ``make signoff`` on
 record that ``37189ba`` adds. Run r10, ``make signoff`` on a clean checkout of ``37189ba`` under the release bars,
 ended SIGNOFF PASS with 30 checks passed, lock, rebuilt, goals and record among them, and every project report
 passed. Its figures equal r09's. ``signoff/pending`` is empty.
-It carries the faults that release 3.1 repairs (review cases F1, F2 and F3).
+It carries the faults that releases 3.1 and 3.2 repair (review cases F1 to F4).
 
 Contents
 ~~~~~~~~

@@ -625,6 +625,37 @@ of ``lpc-compact`` runs the bench, coverage and mutant draw again on 3.0's copy,
 3.0's final netlist (run r25: twelve runs with 2.1's figures, 779 of 779 lines and 394 of 394 branches, 30 of 30
 and 20 of 20 mutants).
 
+Release 3.2 bench
+-----------------
+
+Release 3.2's bench is 3.1's with ``grade/3.2/lpc_tb.patch``. ``+then`` now takes a comma list, so the new test runs
+in the ``div_sync`` run after ``div_sync_dfi_reset``, and the bench keeps its twelve runs and seeds.
+
+- ``test=div_sync +then=div_sync_dfi_reset,div_sync_cfg_reset``. In ``div_sync_cfg_reset``, ``rst_dfi_n`` is held
+  while register reads and writes of ENABLE, CONTROL, ID and an unmapped address run back to back. ``rst_cfg_n`` is
+  asserted at each of the four clk_mc offsets within a clk_cfg cycle, and ``div_sync`` is pulsed once for each case
+  with S on clk_cfg edge Ek of the reset, k from 1 to 7, or one clk_mc edge after it, never with S-2 before the first
+  edge that samples ``rst_cfg_n`` low (53 cases). Each pulse must only stretch, and the shortest-cycle check stays on
+  until the clear at E5. Requests keep coming up to E3. On 3.1's RTL 25 of the 53 cases fail, each with a clk_cfg
+  cycle of 2 or 3 clk_mc periods, and five acks come one clk_cfg edge early. On 3.2's RTL none fails, with 37
+  requests acked in the reset (26 reads checked against the values held) and 32 dropped.
+- ``div_sync_dfi_reset`` now expects a stretch when ``rst_cfg_n`` changed two or three edges before S, and checks the
+  load's boundary: with ``rst_cfg_n`` asserted 39 clk_mc edges before S the pulse stretches, and with 40 it loads
+  directly. Each outcome shows in the first toggle of ``reg_cfg_phase`` after the release, at E5'.
+- Every request taken while the clk_cfg domain runs, up to E2 of a reset, must be acked at the second clk_cfg edge
+  after the edge that raised it (Interface, Register port), and a read acked in the reset must return the value held
+  before it (CONTROL, ENABLE, ID, unmapped). STATUS and the counters are not checked there.
+- The divider model loads clk_cfg directly only when the clk_dfi domain is in reset and ``rst_cfg_n`` was low at every
+  clk_mc edge from S-39 to S-2, and it exempts the short cycle only up to S+2 and only while the clk_cfg domain is
+  cleared. The power-on pulse is sampled at edge 40.
+- The bench sees clk_cfg only through ``reg_cfg_phase``, so a short cycle in a cleared domain does not show, and one
+  that ends at E5 shows only where ``reg_cfg_phase`` was 1 after E4, which the test sets in half the cases. The fault
+  gives no wrong data in zero-delay simulation, so the test catches it by cycle length and ack timing. The check of
+  reads acked in the reset has not been seen to fail.
+- The four-state reset check pulses at cycles 20 and 44, the second after the power-on rule's 40 cycles. Without
+  the pulses it fails on the netlist but passes on the RTL, since the simulator takes a change of a divided clock
+  from 0 to x as a rising edge.
+
 Release 3.1 bench
 -----------------
 

@@ -19,7 +19,11 @@ LEF. The function, registers (ID 0x4C50_0320), clocks and port budgets are 3.1's
 Its RTL is 3.1's with ``grade/3.2/lpc_divider_held.patch``, and its bench is 3.1's with ``grade/3.2/lpc_tb.patch``,
 which adds ``test=div_sync_cfg_reset``, checks the load's boundary and every register ack's timing, and moves the
 bench's power-on pulse to edge 40 (Verification, Release 3.2 bench). The new test fails on 3.1's RTL in 25 of its 53
-cases. Run r32 laid 3.2 out, and run r33 signed off ``lpc-rel32`` with ``--record``.
+cases. Run r32 laid 3.2 out, and run r33 signed off ``lpc-rel32`` with ``--record`` at ``1510c85`` (SIGNOFF PASS, 30
+checks). Run r34, ``make signoff`` on a clean checkout of ``e5c3853`` under the release bars, ended in one pass (51
+minutes) with SIGNOFF PASS (31 checks, figures equal to r33's record) and 15 of 15 project reports, and CI passed on a
+clean checkout of ``af5fef3`` in 6 min 11 s. Release 3.2 is ``e5c3853``. Mutant 15 of the draw survives, as in 3.1
+(README, Open).
 
 .. list-table::
    :header-rows: 1

@@ -33,3 +33,4 @@ r30_release_repair,54abf37,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,rele
 r31_bench_repair,4dfdc4c,signoff-part,270,,,,,,,,,lpc-repair --only lock design bench coverage mutants gatesim with test write_stall added after ready: all pass; mutants 29 of 30 (survivor 15 in compress_load not caught: the traced mutant held the write buffer at 62 rows at most) and 20 of 20; 16 min at 4 jobs; CI on a clean checkout 10 min 8 s
 r32_route_rel32,ddc9fc7,route,270,98197,42.3,0.0,9.6,2,0,14765.4,70.3,release 3.2 from synthesis to GDS by 3.1's rules and timing ECO (one round changed clock nets: four sized and one split); flow's own timing after the ECO; 0 clock-path slew misses; LEF equal to 3.1's; global route left 2 tracks over on 2 gcell edges and detailed route 0 violations; a first run at fd6c48a with a 32-bit load register passed slack electrical and clocks (+20.5 ps; 8.0 ps; skew 47.9 ps) and was replaced
 r33_record_rel32,1510c85,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,lpc-rel32 sign-off with --record: SIGNOFF PASS 30 checks; record written; 117.47 mW; skew 49.2 ps; IR 0.87% VDD 1.10% VSS; mutants 29 of 30 (survivor 15 in compress_load) and 20 of 20; 15 reports and path classes pass; 34 min at 8 jobs
+r34_release_rel32,e5c3853,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,release 3.2: make signoff --release on a clean checkout; SIGNOFF PASS lpc-rel32 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 51 min at 8 jobs; CI on a clean checkout of af5fef3 6 min 11 s

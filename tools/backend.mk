@@ -9,7 +9,8 @@ FINAL_DEF ?= $(FLOW_DIR)/final.def
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
 BACKEND_THREADS ?= 4
 BACKEND_LAYOUT = laypnr -threads $(BACKEND_THREADS) -exit
-LAYOUT_VERSION = laypnr -version 2>&1 | tail -n 1
+# A release whose RC settings extract in OpenROAD (RC_SETTINGS) adds OpenROAD's version.
+LAYOUT_VERSION = laypnr -version 2>&1 | tail -n 1$(if $(RC_SETTINGS),; openroad -version 2>&1 | tail -n 1)
 KLAYOUT_PYTHON ?= python3
 
 CTS_DB := $(FLOW_DIR)/cts.odb

@@ -14,7 +14,10 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := flow/libraries.tcl flow/rc.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+# RC_SETTINGS names a Tcl file of RC settings that flow/rc.tcl reads after its own, for a release that
+# sets more than 1.0 does; it is empty for the releases that set nothing more.
+RC_SETTINGS ?=
+FLOW_COMMON := flow/libraries.tcl flow/rc.tcl $(RC_SETTINGS) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
 # A build of another grade names its own stage scripts and the files that they
 # read, and leaves these alone.
 SYNTH_SCRIPT ?= tools/synth.tcl
@@ -30,7 +33,7 @@ FLOORPLAN_DB := $(FLOW_DIR)/floorplan.odb
 PLACE_DB := $(FLOW_DIR)/place.odb
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
-  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC)
+  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RC_SETTINGS=$(RC_SETTINGS)
 
 .PHONY: synth floorplan place picture layout-picture density ir
 synth: $(SYNTH_NETLIST)

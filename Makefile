@@ -377,15 +377,17 @@ signoff-3.1: route repair-views
 # RELEASE 3.2: 3.1 WITH THE DIVIDER'S DIRECT LOAD HELD TO THE CLK_CFG RESET
 # 3.2 is release 3.1 with the direct load of the /4 divider taken only while the clk_cfg domain is held in reset,
 # by the patches in grade/3.2 on top of 3.1's, in a copy of its own. It is laid out again by 3.1's rules and
-# settings, its timing ECO included. Each rel32- target is the grade- target of the same name in that make.
+# settings, with its own timing ECO (grade/3.2/flow/eco.tcl), and extracts its routed wires in OpenROAD with the
+# kit's via resistance (grade/3.2/flow/extraction.tcl, named by RC_SETTINGS). Each rel32- target is the grade-
+# target of the same name in that make.
 REL32_ROOT ?= build/lpc_rel32
 REL32_PATCHES := $(REPAIR_PATCHES) $(sort $(wildcard grade/3.2/*.patch))
 REL32_MAKE = $(MAKE) --no-print-directory GRADE_ROOT=$(REL32_ROOT) GRADE_PATCHES="$(REL32_PATCHES)" \
   GRADE_DESIGN=grade/3.2/design.json \
-  GRADE_SETTINGS="grade/3.1/flow grade/compact/flow grade/4800_lp/flow grade/4800/flow" \
+  GRADE_SETTINGS="grade/3.2/flow grade/3.1/flow grade/compact/flow grade/4800_lp/flow grade/4800/flow" \
   GRADE_CONFIG=signoff/lpc_rel32.toml GRADE_SIGNOFF_OUT=build/signoff/lpc-rel32 GRADE_RELEASE_DIR=views/3.2 \
   GRADE_PICTURE=doc/layout_3.2.png FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) \
-  FLOORPLAN_NOTCH=quarter
+  FLOORPLAN_NOTCH=quarter RC_SETTINGS=grade/3.2/flow/extraction.tcl
 REL32_TARGETS = rel32-src rel32-rtl-check rel32-bench rel32-synth rel32-place rel32-layout rel32-views \
   rel32-release rel32-picture rel32-signoff-run rel32-reports rel32-path-classes
 

@@ -25,8 +25,7 @@ drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antennas.txt
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+extract_routed $results/final.spef
 read_spef $results/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.txt

@@ -76,8 +76,7 @@ save_stage route
 
 # REPORTS
 # The database is saved before extraction, which drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/route.spef
+extract_routed $results/route.spef
 read_spef $results/route.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/route_hold.txt

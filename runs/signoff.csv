@@ -105,19 +105,19 @@ lpc-rel32,bench_read_cycles_per_pair,4
 lpc-rel32,bench_second_fetch_cycles,2
 lpc-rel32,bench_write_cycles_per_pair,4
 lpc-rel32,bench_write_latency_cycles,7
-lpc-rel32,cell_area_um2,14765.4
+lpc-rel32,cell_area_um2,14827.8
 lpc-rel32,core_area_um2,70643.2
 lpc-rel32,die_area_um2,72900
 lpc-rel32,excepted_endpoints,36
 lpc-rel32,exceptions,11
-lpc-rel32,hold_slack_ns,0.00757
+lpc-rel32,hold_slack_ns,0.008159
 lpc-rel32,max_delays_ns,5.831
 lpc-rel32,period_ns,0.833
-lpc-rel32,power_mw,117.472
-lpc-rel32,setup_slack_ns,0.05053
+lpc-rel32,power_mw,117.525
+lpc-rel32,setup_slack_ns,0.050558
 lpc-rel32,synth_cells,68796
 lpc-rel32,timed_endpoints,108806
-lpc-rel32,wire_length_um,1.46794e+06
+lpc-rel32,wire_length_um,1.46899e+06
 lpc-repair,bench_read_cycles_per_pair,4
 lpc-repair,bench_second_fetch_cycles,2
 lpc-repair,bench_write_cycles_per_pair,4

@@ -164,6 +164,12 @@ register or macro clock pin is not reached from a clock port, where the timer co
 or where a net of the tree has no parasitics. With ``DEF`` set in place of ``ODB`` it reads the DEF, so that it also
 runs in OpenROAD.
 
+The report reads the slew on the SPEF that it is given. laypnr's extraction counts no resistance through a via, so the
+flow's SPEF of releases 1.0 to 3.1 reads less slew on a long clock wire than sign-off's parasitics, which count it:
+on the first layout of 3.2 (run r33's database) the far load of a level-1 buffer read 73.9 ps at SS on the flow's
+SPEF and 82.5 ps on sign-off's, where the report fails. Release 3.2's stages extract in OpenROAD with the kit's via
+resistance (run r35), so its final SPEF counts the vias as sign-off's does.
+
 The figures below come from the routed database of run r09 and its SPEF, read with the limit of 74 ps
 (``doc/reports/clock_slew.txt``). Each corner and mode checked 21,893 pins: the clk_mc or clk_scan port, 1,776 pins
 of clock buffers, 396 pins of 198 clock gates, 2 pins of the root mux, 19,700 register clock pins and 18 macro clock

@@ -19,11 +19,10 @@ LEF. The function, registers (ID 0x4C50_0320), clocks and port budgets are 3.1's
 Its RTL is 3.1's with ``grade/3.2/lpc_divider_held.patch``, and its bench is 3.1's with ``grade/3.2/lpc_tb.patch``,
 which adds ``test=div_sync_cfg_reset``, checks the load's boundary and every register ack's timing, and moves the
 bench's power-on pulse to edge 40 (Verification, Release 3.2 bench). The new test fails on 3.1's RTL in 25 of its 53
-cases. Run r32 laid 3.2 out, and run r33 signed off ``lpc-rel32`` with ``--record`` at ``1510c85`` (SIGNOFF PASS, 30
-checks). Run r34, ``make signoff`` on a clean checkout of ``e5c3853`` under the release bars, ended in one pass (51
-minutes) with SIGNOFF PASS (31 checks, figures equal to r33's record) and 15 of 15 project reports, and CI passed on a
-clean checkout of ``af5fef3`` in 6 min 11 s. Release 3.2 is ``e5c3853``. Mutant 15 of the draw survives, as in 3.1
-(README, Open).
+cases. Run r35 laid 3.2 out with every extraction of its routed wires counting the kit's via resistance, as
+sign-off's does, and run r36 signed off ``lpc-rel32`` with ``--record`` at ``2f5a765`` (SIGNOFF PASS, 30 checks),
+with the worst clock-tree pin at 69.7 ps at SS against the constraints' 74 ps. Release 3.2 is ``3d9fb08``. Mutant 15
+of the draw survives, as in 3.1 (README, Open).
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +34,11 @@ clean checkout of ``af5fef3`` in 6 min 11 s. Release 3.2 is ``e5c3853``. Mutant 
      - ``grade/3.2/design.json``
      - 3.1's patches and 3.2's applied by ``make rel32-src`` to a copy in ``build/lpc_rel32/src``
    * - Flow
-     - ``tools/grade.mk`` with 3.2's folders (``make rel32-*``); 3.1's settings and timing ECO
-       (``grade/3.1/flow/eco.tcl``) ahead of 3.0's
-     - The ECO's first round sized four clock buffers and split one, and its next two changed no clock net (run r32)
+     - ``tools/grade.mk`` with 3.2's folders (``make rel32-*``); 3.2's timing ECO (``grade/3.2/flow/eco.tcl``) and
+       extraction (``grade/3.2/flow/extraction.tcl``) ahead of 3.1's and 3.0's settings
+     - Every extraction of the routed wires runs in OpenROAD with the kit's via resistance. The ECO's first round
+       sized five clock buffers, split one and moved one towards its driver, and its next two changed no clock net
+       (run r35)
    * - Sign-off configuration
      - ``signoff/lpc_rel32.toml``, with the locked ``signoff/lpc_compact.limits.toml`` of 3.0
      - A frozen table of ports and pin order against 1.0's final layout, its own record
@@ -47,7 +48,8 @@ clean checkout of ``af5fef3`` in 6 min 11 s. Release 3.2 is ``e5c3853``. Mutant 
 
 ``make signoff`` and ``make ci`` build and check 3.2 alone. Release 3.1's targets (``make signoff-3.1``, ``make
 ci-3.1`` and the ``repair-`` targets) stay in the tree, outside both. They last ran as ``make signoff`` at ``54abf37``
-(run r30) and as ``make ci`` at ``4dfdc4c``. 3.2's layout still uses 3.1's timing ECO. The scripts of 1.0 to 3.0
+(run r30) and as ``make ci`` at ``4dfdc4c``. 3.2's timing ECO is 3.1's with OpenROAD's extraction and a rule that
+moves a far tree buffer towards its driver. The scripts of 1.0 to 3.0
 that 3.1's layout did not need stay outside both as well, as the 3.1 section below says.
 
 Release 3.1

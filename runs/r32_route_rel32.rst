@@ -31,7 +31,7 @@ database is the one signed off in run r33.
    * - Timing ECO, setup at SS and hold at FF
      - +2.5 ps, +7.9 ps
      - +42.3 ps, +9.6 ps
-   * - Clock-path slew misses after the ECO
+   * - Clock-path slew misses after the ECO, on the flow's extraction (no via resistance)
      - 0
      - 0
 
@@ -40,4 +40,6 @@ and the next two rounds changed no clock net, with three clock nets left between
 Unlike 3.1's layout, no round added a stage behind the compressor input gate or the staging bypass gate, so setup
 after the ECO stayed at the routed figure. Sign-off's timing of the second run's database, after a run of its
 slack, electrical and clocks checks (setup +50.5 ps, hold +7.6 ps, skew 49.2 ps, clock slew 52.3 ps at TT), is in
-run r33.
+run r33. The ECO judged slew on laypnr's extraction, which counts no via resistance; on sign-off's parasitics the
+far load of the compressor output gate's level-1 buffer, one of the three nets above the aim, reads 82.5 ps at SS,
+over the limit (run r35).

@@ -56,7 +56,10 @@ with r33's parasitics, in 2.5 minutes.
 Setup and skew recover what 3.1's timing ECO gave up, since 3.2's ECO added no stage behind the compressor input gate
 or the staging bypass gate (run r32). The clock report puts the latest clk_mc sink at 308.4 ps, against 329.6 ps in
 3.1, and the skew within clk_mc at 50.4 ps. The register clock pins' slew at TT rose to 52.3 ps, inside the 60 ps
-limit, and the worst clock-tree pin at SS is at 73.9 ps against the constraints' 74 ps.
+limit. The worst clock-tree pin at SS, ``clkbuf_2_4__f_u_compressor__01076_/A``, read 73.9 ps against the
+constraints' 74 ps on the flow's extraction, which counted no via resistance; on sign-off's parasitics, which count
+it, the same pin reads 82.5 ps at SS, 77.9 ps at TT and 76.1 ps at FF in both modes, over the limit, though this run's
+``electrical`` check passed (run r35).
 
 The mutant draw is 3.1's, and mutant 15 (``stage_valid`` inverted in ``compress_load``) survives again. Mutant 19,
 an inverted stage of the clk_mc synchronizer that feeds the divider's load, is caught by the ``div_sync`` run. Two

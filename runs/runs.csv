@@ -31,6 +31,8 @@ r28_route_repair,94e5bce,route,270,100482,2.5,0.0,7.9,0,0,14852.5,70.4,release 3
 r29_record_repair,94e5bce,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,lpc-repair sign-off with --record: SIGNOFF PASS 30 checks; record written; 118.16 mW; skew 76.5 ps; IR 1.01% VDD 2.02% VSS; mutants 29 of 30 (survivor 15 in compress_load) and 20 of 20; 43 min at 8 jobs
 r30_release_repair,54abf37,signoff,270,100482,16.5,0.0,6.1,0,0,14852.5,70.4,release 3.1: make signoff --release on a clean checkout; SIGNOFF PASS lpc-repair 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 65 min at 8 jobs
 r31_bench_repair,4dfdc4c,signoff-part,270,,,,,,,,,lpc-repair --only lock design bench coverage mutants gatesim with test write_stall added after ready: all pass; mutants 29 of 30 (survivor 15 in compress_load not caught: the traced mutant held the write buffer at 62 rows at most) and 20 of 20; 16 min at 4 jobs; CI on a clean checkout 10 min 8 s
-r32_route_rel32,ddc9fc7,route,270,98197,42.3,0.0,9.6,2,0,14765.4,70.3,release 3.2 from synthesis to GDS by 3.1's rules and timing ECO (one round changed clock nets: four sized and one split); flow's own timing after the ECO; 0 clock-path slew misses; LEF equal to 3.1's; global route left 2 tracks over on 2 gcell edges and detailed route 0 violations; a first run at fd6c48a with a 32-bit load register passed slack electrical and clocks (+20.5 ps; 8.0 ps; skew 47.9 ps) and was replaced
+r32_route_rel32,ddc9fc7,route,270,98197,42.3,0.0,9.6,2,0,14765.4,70.3,release 3.2 from synthesis to GDS by 3.1's rules and timing ECO (one round changed clock nets: four sized and one split); flow's own timing after the ECO; 0 clock-path slew misses on the flow's extraction without via resistance (one pin at 82.5 ps with it; run r35); LEF equal to 3.1's; global route left 2 tracks over on 2 gcell edges and detailed route 0 violations; a first run at fd6c48a with a 32-bit load register passed slack electrical and clocks (+20.5 ps; 8.0 ps; skew 47.9 ps) and was replaced
 r33_record_rel32,1510c85,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,lpc-rel32 sign-off with --record: SIGNOFF PASS 30 checks; record written; 117.47 mW; skew 49.2 ps; IR 0.87% VDD 1.10% VSS; mutants 29 of 30 (survivor 15 in compress_load) and 20 of 20; 15 reports and path classes pass; 34 min at 8 jobs
 r34_release_rel32,e5c3853,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,release 3.2: make signoff --release on a clean checkout; SIGNOFF PASS lpc-rel32 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 51 min at 8 jobs; CI on a clean checkout of af5fef3 6 min 11 s
+r35_route_rel32,3c487d8,route,270,99177,50.4,0.0,8.2,2,0,14827.8,70.4,release 3.2 laid out again from the clock tree on with every extraction in OpenROAD counting the kit's via resistance; 3.2's own timing ECO moved clkbuf_2_4__f_u_compressor__01076_ towards its driver and split one buffer in round 1 (five sized); flow's own timing after the ECO; 0 electrical misses on parasitics equal to sign-off's; hold repair inserted 2260 461 and 193 buffers in its three rounds; cts and route databases equal to r32's; LEF unchanged; two trials (3.1's ECO: 3 electrical misses after 3 rounds; moving leaf buffers too: stopped after round 1) were not kept
+r36_record_rel32,2f5a765,signoff,270,99177,50.6,0.0,8.2,2,0,14827.8,70.4,lpc-rel32 sign-off with --record on r35's layout: SIGNOFF PASS 30 checks; record written; 117.52 mW; skew 49.6 ps; IR 0.87% VDD 1.10% VSS; worst clock-tree pin 69.7 ps at SS on sign-off's parasitics (82.5 ps on the first layout); mutants 29 of 30 (survivor 15) and 20 of 20; 15 reports and path classes pass; 72 min at 8 jobs

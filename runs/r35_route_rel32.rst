@@ -56,6 +56,9 @@ Changes
   rule. Where a clock buffer of the largest size still has a load over the limit, and every such load is a tree
   buffer that drives only tree buffers, that load is moved to the point of the placement rows where the longer of
   its two wires is shortest, and takes the largest size. Otherwise the driver is split, as before.
+- ``flow/route.tcl`` and ``flow/finish.tcl``, which the other releases share, now extract through
+  ``extract_routed``. After these changes, ``make repair-views`` at ``5e46c62`` rebuilt release 3.1 with its LEF,
+  Liberty views and SDC equal to ``views/3.1`` byte for byte.
 
 Runs
 ----

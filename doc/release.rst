@@ -21,7 +21,9 @@ which adds ``test=div_sync_cfg_reset``, checks the load's boundary and every reg
 bench's power-on pulse to edge 40 (Verification, Release 3.2 bench). The new test fails on 3.1's RTL in 25 of its 53
 cases. Run r35 laid 3.2 out with every extraction of its routed wires counting the kit's via resistance, as
 sign-off's does, and run r36 signed off ``lpc-rel32`` with ``--record`` at ``2f5a765`` (SIGNOFF PASS, 30 checks),
-with the worst clock-tree pin at 69.7 ps at SS against the constraints' 74 ps. Release 3.2 is ``3d9fb08``. Mutant 15
+with the worst clock-tree pin at 69.7 ps at SS against the constraints' 74 ps. Run r37, ``make signoff`` on a clean
+checkout of ``3d9fb08`` under the release bars, ended in one pass with SIGNOFF PASS (31 checks, figures equal to
+r36's record) and 15 of 15 project reports. Release 3.2 is ``3d9fb08``. Mutant 15
 of the draw survives, as in 3.1 (README, Open).
 
 .. list-table::

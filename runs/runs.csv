@@ -36,3 +36,4 @@ r33_record_rel32,1510c85,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,lpc-rel
 r34_release_rel32,e5c3853,signoff,270,98197,50.5,0.0,7.6,2,0,14765.4,70.3,release 3.2: make signoff --release on a clean checkout; SIGNOFF PASS lpc-rel32 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 51 min at 8 jobs; CI on a clean checkout of af5fef3 6 min 11 s
 r35_route_rel32,3c487d8,route,270,99177,50.4,0.0,8.2,2,0,14827.8,70.4,release 3.2 laid out again from the clock tree on with every extraction in OpenROAD counting the kit's via resistance; 3.2's own timing ECO moved clkbuf_2_4__f_u_compressor__01076_ towards its driver and split one buffer in round 1 (five sized); flow's own timing after the ECO; 0 electrical misses on parasitics equal to sign-off's; hold repair inserted 2260 461 and 193 buffers in its three rounds; cts and route databases equal to r32's; LEF unchanged; two trials (3.1's ECO: 3 electrical misses after 3 rounds; moving leaf buffers too: stopped after round 1) were not kept
 r36_record_rel32,2f5a765,signoff,270,99177,50.6,0.0,8.2,2,0,14827.8,70.4,lpc-rel32 sign-off with --record on r35's layout: SIGNOFF PASS 30 checks; record written; 117.52 mW; skew 49.6 ps; IR 0.87% VDD 1.10% VSS; worst clock-tree pin 69.7 ps at SS on sign-off's parasitics (82.5 ps on the first layout); mutants 29 of 30 (survivor 15) and 20 of 20; 15 reports and path classes pass; 72 min at 8 jobs
+r37_release_rel32,3d9fb08,signoff,270,99177,50.6,0.0,8.2,2,0,14827.8,70.4,release 3.2: make signoff --release on a clean checkout; SIGNOFF PASS lpc-rel32 31 checks with the record compared (19 of 19); 15 reports and path classes pass; mutants 29 of 30 (survivor 15) and 20 of 20; 2 h 7 min at 8 jobs; CI on a clean checkout of 3d9fb08 10 min 5 s beside it
